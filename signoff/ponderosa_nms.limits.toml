@@ -83,3 +83,7 @@ max = 120
 [[goal]]
 figure = "bench_max_full_list_cycles"
 max = 31000
+
+[[goal]]
+figure = "die_area_um2"
+max = 95121
