@@ -26,9 +26,21 @@ tile-synth tile-floorplan tile-place tile-picture tile-abstract tile-cts tile-ro
 top-synth top-floorplan top-place top-picture top-sources top-cts top-route top-gds top-abstract:
 	$(LEVEL_MAKE) LEVEL=top $(@:top-%=%)
 
-# The top's layout reads the tile's abstract, and its GDS the tile's.
-top-floorplan top-place top-picture top-sources top-cts top-route top-abstract: tile-abstract
-top-gds: tile-abstract tile-gds
+# Each level's goals in the order of its stages, so that parallel make never
+# runs two of them on one level at once. The top's layout reads the tile's
+# abstract, and its GDS the tile's.
+tile-floorplan: tile-synth
+tile-place: tile-floorplan
+tile-picture tile-cts: tile-place
+tile-route: tile-cts
+tile-gds tile-abstract: tile-route
+top-synth: tile-abstract
+top-floorplan: top-synth
+top-place: top-floorplan
+top-picture top-sources top-cts: top-place
+top-route: top-cts
+top-gds: top-route top-sources tile-gds
+top-abstract: top-route
 
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
@@ -116,14 +128,22 @@ checks-bad: tile-place top-synth tile-route top-route
 	  --def build/ponderosa_nms/results/6_final.def --block nms_tile=build/nms_tile/results/6_final.gds
 
 # CI
-# Every check runs even where an earlier one fails, and make still fails at the end.
+# Every check runs even where an earlier one fails, and make still fails at
+# the end. The design checks and each level's checks run beside the flow.
 test: check-design place check-early equiv xcheck route check-routed
+ci:
+	$(MAKE) --no-print-directory -k -j 3 test
 
 # The whole sign-off of both levels from their GDS, with the project's own
-# checks beside it.
-signoff: tile-signoff top-signoff equiv xcheck scan-sim-tile scan-sim-top flat-timing targets
-ci:
-	$(MAKE) --no-print-directory -k test
+# checks beside it. The top's run reads the tile's whole run, so it starts
+# once that has ended, and the top's layout is built beside the tile's run.
+OWN_CHECKS = equiv xcheck scan-sim-tile scan-sim-top flat-timing targets
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
+signoff:
+	$(MAKE) --no-print-directory tile-gds
+	$(MAKE) --no-print-directory -j 2 tile-signoff top-gds
+	$(MAKE) --no-print-directory -j 2 top-signoff own-checks
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP)

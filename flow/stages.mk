@@ -12,8 +12,37 @@ export SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 export VIEWS_DIR = build/$(DESIGN_NAME)/views
 export PNR_HOOK
 
-# The layout picture is no input of any stage.
-FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) flow/common/config.mk flow/$(LEVEL)/config.mk
+# The layout picture and the abstract are no inputs of any stage.
+FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl,$(wildcard flow/common/*.tcl)) \
+  flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOK)
+
+# CONTENT KEYS
+# A step is remade when the content of its inputs changes, not their dates,
+# so that a fresh checkout or a restored build folder remakes only what
+# changed. Each step depends on a key file, which holds the hashes of its
+# inputs outside build/ and its settings, and which is rewritten only when
+# that text changes. Inputs under build/ are the outputs of other steps and
+# stay prerequisites by date.
+KEY_DIR = build/$(DESIGN_NAME)/keys
+keyed = $(eval KEY_FILES_$(1) := $(sort $(filter-out build/%,$(2))))$(eval KEY_SETTINGS_$(1) := $(3))$(KEY_DIR)/$(1).key $(filter build/%,$(2))
+
+# Parallel goals of one level read the same keys, so each writes its own
+# temporary file.
+$(KEY_DIR)/%.key: FORCE
+	@mkdir -p $(KEY_DIR); new=$@.$$$$; \
+	{ sha256sum /dev/null $(KEY_FILES_$*) && echo 'settings: $(KEY_SETTINGS_$*)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(DESIGN_NAME) $*: inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+# SETTINGS BY STAGE
+# Each stage names the corners that its timing loads on its own command line,
+# so that no value reaches it from a goal that make builds it on the way to.
+# Every layout stage loads both, since hold is repaired at the fast corner and
+# placement's repairs see it too.
+STAGE_CORNERS = $(TREE_CORNERS)
+STAGE_SETTINGS = CORNERS=$(STAGE_CORNERS) threads=$(FLOW_THREADS)
 
 .PHONY: synth floorplan place picture abstract cts route gds
 synth: $(SYNTH_NETLIST)
@@ -26,7 +55,8 @@ gds: $(RESULTS_DIR)/6_final.gds
 abstract: $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 # SYNTHESIS
-$(SYNTH_NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_LIBS) flow/$(LEVEL)/config.mk
+$(SYNTH_NETLIST): $(call keyed,1_synth,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_LIBS) \
+  flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk scripts/vt_share.py,threads=$(FLOW_THREADS))
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=build/$(DESIGN_NAME)/synth SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_FILES="$(VERILOG_FILES)" SYNTH_VTS="$(ASAP7_VTS)" \
@@ -41,12 +71,12 @@ $(SYNTH_NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_LIB
 # LAYOUT
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 define stage
-$(RESULTS_DIR)/$(1).odb: $(2) flow/$(LEVEL)/$(3).tcl $(FLOW_COMMON)
+$(RESULTS_DIR)/$(1).odb: $(call keyed,$(1),$(2) flow/$(LEVEL)/$(3).tcl $(FLOW_COMMON),$(STAGE_SETTINGS))
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	$(PNR) flow/$(LEVEL)/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
+	CORNERS="$(STAGE_CORNERS)" $(PNR) flow/$(LEVEL)/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST) $(SDC_FILE),floorplan))
+$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_INPUTS),floorplan))
 $(eval $(call stage,2_2_pdn,$(RESULTS_DIR)/2_1_floorplan.odb,pdn))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS_DIR)/2_2_pdn.odb,scan_swap))
 $(eval $(call stage,3_1_global_place,$(RESULTS_DIR)/2_3_scan_swap.odb,global_place))
@@ -54,19 +84,17 @@ $(eval $(call stage,3_2_scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb,scan_sti
 $(eval $(call stage,3_3_place,$(RESULTS_DIR)/3_2_scan_stitch.odb,place))
 
 # CLOCK TREE AND ROUTING
-# The stages behind the tree share its constraints and load both corners of the repairs.
-TREE_STAGES = 4_1_cts 5_1_global_route 5_2_route 6_final
-$(eval $(call stage,4_1_cts,$(RESULTS_DIR)/3_3_place.odb flow/$(LEVEL)/tree_constraints.tcl,cts))
-$(eval $(call stage,5_1_global_route,$(RESULTS_DIR)/4_1_cts.odb flow/$(LEVEL)/tree_constraints.tcl,global_route))
-$(eval $(call stage,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb flow/$(LEVEL)/tree_constraints.tcl,route))
-$(eval $(call stage,6_final,$(RESULTS_DIR)/5_2_route.odb flow/$(LEVEL)/tree_constraints.tcl,finish))
-$(foreach stage,$(TREE_STAGES),$(RESULTS_DIR)/$(stage).odb): CORNERS = $(TREE_CORNERS)
-
-# Further inputs of the stages behind a level's tree, such as helper procs.
-$(foreach stage,$(TREE_STAGES),$(RESULTS_DIR)/$(stage).odb): $(TREE_INPUTS)
+# The stages behind the tree share its constraints and further inputs of the
+# level's own, such as helper procs.
+TREE_FILES = flow/$(LEVEL)/tree_constraints.tcl $(TREE_INPUTS)
+$(eval $(call stage,4_1_cts,$(RESULTS_DIR)/3_3_place.odb $(TREE_FILES),cts))
+$(eval $(call stage,5_1_global_route,$(RESULTS_DIR)/4_1_cts.odb $(TREE_FILES),global_route))
+$(eval $(call stage,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb $(TREE_FILES),route))
+$(eval $(call stage,6_final,$(RESULTS_DIR)/5_2_route.odb $(TREE_FILES),finish))
 
 # STREAM
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(STREAM_SCRIPT) $(STREAM_INPUTS)
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(call keyed,6_gds,$(STREAM_SCRIPT) $(STREAM_INPUTS) \
+  flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk,threads=$(FLOW_THREADS))
 	STREAM_DB=$(RESULTS_DIR)/6_final.odb STREAM_GDS=$@ $(PNR) $(STREAM_SCRIPT) > $(LOG_DIR)/6_gds.log 2>&1 \
 	|| (tail -30 $(LOG_DIR)/6_gds.log; exit 1)
 
@@ -74,38 +102,36 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(STREAM_SCRIPT) $(STREAM
 # A level with hardened blocks checks that its GDS carries their layouts.
 ifneq ($(BLOCK_GDS),)
 gds: $(REPORTS_DIR)/6_gds_check.txt
-$(REPORTS_DIR)/6_gds_check.txt: $(RESULTS_DIR)/6_final.gds $(GDS_CHECK)
+$(REPORTS_DIR)/6_gds_check.txt: $(RESULTS_DIR)/6_final.gds $(call keyed,6_gds_check,$(GDS_CHECK),)
 	python3 $(GDS_CHECK) --gds $< --def $(RESULTS_DIR)/6_final.def $(foreach block,$(BLOCK_GDS),--block $(block)) \
 	> $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 	@cat $@
 endif
 
-# Further inputs of a level's floorplan, such as the views of hardened blocks.
-$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOORPLAN_INPUTS)
-
 # SLVT SHARE OF THE PLACED CELLS
-$(REPORTS_DIR)/3_place_vt.txt: $(RESULTS_DIR)/3_3_place.odb
+$(REPORTS_DIR)/3_place_vt.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_vt,scripts/vt_share.py flow/$(LEVEL)/config.mk,)
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(RESULTS_DIR)/3_3_place.def > $@.new \
 	|| (cat $@.new; exit 1)
 	mv $@.new $@
 	@cat $@
 
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED LAYOUT
-$(REPORTS_DIR)/3_place_check.txt: $(RESULTS_DIR)/3_3_place.odb $(LAYOUT_CHECK)
+$(REPORTS_DIR)/3_place_check.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_check,$(LAYOUT_CHECK) \
+  flow/common/config.mk flow/$(LEVEL)/config.mk,)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def $(OPENROAD) $(LAYOUT_CHECK) > $@.new 2>&1 \
 	|| (grep -v INFO $@.new; exit 1)
 	mv $@.new $@
 	@grep "^check" $@
 
 # PICTURE
-$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_3_place.odb flow/common/picture.tcl
+$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_picture,flow/common/picture.tcl,)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/3_3_place.def IMAGE_FILE=$(abspath $@) \
 	$(OPENROAD) flow/common/picture.tcl > $(LOG_DIR)/3_place_picture.log 2>&1
 	@test -s $@ || (tail -30 $(LOG_DIR)/3_place_picture.log; echo "no picture written"; exit 1)
 
-$(REPORTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
+$(REPORTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb $(call keyed,6_final_picture,flow/common/picture.tcl,)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(abspath $@) \
 	$(OPENROAD) flow/common/picture.tcl > $(LOG_DIR)/6_final_picture.log 2>&1
@@ -115,7 +141,8 @@ $(REPORTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
 # The bumps over the placed grid, as sign-off's power sources.
 .PHONY: sources
 sources: $(REPORTS_DIR)/power_sources.toml
-$(REPORTS_DIR)/power_sources.toml: $(RESULTS_DIR)/3_3_place.odb scripts/power_sources.py
+$(REPORTS_DIR)/power_sources.toml: $(RESULTS_DIR)/3_3_place.odb $(call keyed,power_sources,scripts/power_sources.py \
+  flow/$(LEVEL)/config.mk,)
 	python3 scripts/power_sources.py $(RESULTS_DIR)/3_3_place.def --layer $(TOP_SUPPLY_LAYER) \
 	--pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --net VDD $(BUMP_POWER_OFFSET) --net VSS $(BUMP_GROUND_OFFSET) \
 	> $@.new || (rm -f $@.new; exit 1)
@@ -125,7 +152,8 @@ $(REPORTS_DIR)/power_sources.toml: $(RESULTS_DIR)/3_3_place.odb scripts/power_so
 # A LEF and a Liberty view for each corner, from the latest layout stage.
 ABSTRACT_SOURCE ?= 3_3_place
 export ABSTRACT_SOURCE
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb flow/common/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(call keyed,abstract,flow/common/abstract.tcl \
+  $(FLOW_COMMON) $(SDC_FILE),threads=$(FLOW_THREADS))
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	CORNERS=$* $(PNR) flow/common/abstract.tcl > $(LOG_DIR)/abstract_$*.log 2>&1 \
 	|| (tail -30 $(LOG_DIR)/abstract_$*.log; exit 1)

@@ -3,7 +3,10 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
 # LAYOUT
-PNR = laypnr -exit -no_splash -threads $(THREADS)
+# Synthesis and layout run at a fixed thread count, whatever THREADS asks,
+# because their results depend on it.
+FLOW_THREADS = 8
+PNR = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 PNR_HOOK = tools/hooks/layout.tcl
 STREAM_SCRIPT = tools/stream.tcl
 

@@ -13,6 +13,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DFFASRH
 export SLVT_LIMIT = 35
 
 # TIMING
+# Each stage sets the corners that it loads (flow/stages.mk).
 export CORNERS = slow
 
 # SCAN
@@ -22,4 +23,4 @@ export SCAN_ENABLE = scan_en
 export SCAN_PLAIN_FLOPS =
 
 # RUN
-export NUM_CORES = $(THREADS)
+export NUM_CORES = $(FLOW_THREADS)
