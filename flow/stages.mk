@@ -20,11 +20,12 @@ FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl,$(wi
 # A step is remade when the content of its inputs changes, not their dates,
 # so that a fresh checkout or a restored build folder remakes only what
 # changed. Each step depends on a key file, which holds the hashes of its
-# inputs outside build/ and its settings, and which is rewritten only when
-# that text changes. Inputs under build/ are the outputs of other steps and
-# stay prerequisites by date.
+# inputs and its settings, and which is rewritten only when that text
+# changes. The outputs of the level's own steps stay prerequisites by date,
+# and a hardened block's views count by content.
 KEY_DIR = build/$(DESIGN_NAME)/keys
-keyed = $(eval KEY_FILES_$(1) := $(sort $(filter-out build/%,$(2))))$(eval KEY_SETTINGS_$(1) := $(3))$(KEY_DIR)/$(1).key $(filter build/%,$(2))
+OWN_OUTPUTS = build/$(DESIGN_NAME)/%
+keyed = $(eval KEY_FILES_$(1) := $(sort $(filter-out $(OWN_OUTPUTS),$(2))))$(eval KEY_SETTINGS_$(1) := $(3))$(KEY_DIR)/$(1).key $(filter $(OWN_OUTPUTS),$(2))
 
 # Parallel goals of one level read the same keys, so each writes its own
 # temporary file.
