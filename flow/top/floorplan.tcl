@@ -104,10 +104,11 @@ set strap_pitch [expr {[lindex $straps 1] - [lindex $straps 0]}]
 # must hold the tallest macro with its halo, SPINE_LOGIC_ROWS rows of bank
 # logic above and below it, and its two empty outer rows.
 #
-# With 8 tiles of 99.630 x 89.640 um and p = 2.976 um, the column pitch is
-# 36 p = 107.136 um, so c = 7.506 um (7.488 um outside). The die is
-# 436.014 x 218.160 um (1.9986 : 1, 95,121 um2), and the spine 38.880 um
-# (144 rows) against at least 28.000 + 2 x 0.270 + 22 x 0.270 = 34.480 um.
+# The 7 tiles of 99.630 x 89.640 um take n = 4 columns, the last with its
+# south slot empty. With p = 2.976 um the column pitch is 36 p = 107.136 um,
+# so c = 7.506 um (7.488 um outside). The die is 436.014 x 218.160 um
+# (1.9986 : 1, 95,121 um2), and the spine 38.880 um (144 rows) against at
+# least 28.000 + 2 x 0.270 + 22 x 0.270 = 34.480 um.
 set column_step [lcm $strap_pitch [$edge_layer getPitch]]
 set channel_max [expr {round($::env(TILE_CHANNEL_MAX) * $dbu)}]
 set column_pitch [expr {(($tile_width + $channel_max) / $column_step) * $column_step}]
