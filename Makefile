@@ -117,6 +117,21 @@ flat-timing: tile-route top-route
 targets: tile-route top-route
 	$(CHECK_MAKE) scripts/targets/targets.mk targets
 
+# LAYOUT HASHES
+# runs/layout_hashes.txt holds the hashes of the netlists, DEF, views and GDS
+# that make signoff signed off, so make test and make signoff show that they
+# build the same layouts.
+LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py
+.PHONY: layout-hashes check-layout-route check-layout-gds
+layout-hashes: tile-gds top-gds
+	$(LAYOUT_HASHES) --scope gds --write runs/layout_hashes.txt --source "$(HASH_SOURCE)"
+
+check-layout-route: tile-route top-route
+	$(LAYOUT_HASHES) --scope route --check runs/layout_hashes.txt
+
+check-layout-gds: tile-gds top-gds
+	$(LAYOUT_HASHES) --scope gds --check runs/layout_hashes.txt
+
 # Each check once on a bad input, where it must fail.
 checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
@@ -124,20 +139,23 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
+	@mkdir -p build/checks
+	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' runs/layout_hashes.txt > build/checks/layout_hashes_bad.txt
+	! $(LAYOUT_HASHES) --scope route --check build/checks/layout_hashes_bad.txt
 	! python3 flow/top/check_gds.py --gds build/nms_tile/results/6_final.gds \
 	  --def build/ponderosa_nms/results/6_final.def --block nms_tile=build/nms_tile/results/6_final.gds
 
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
 # the end. The design checks and each level's checks run beside the flow.
-test: check-design place check-early equiv xcheck route check-routed
+test: check-design place check-early equiv xcheck route check-routed check-layout-route
 ci:
 	$(MAKE) --no-print-directory -k -j 3 test
 
 # The whole sign-off of both levels from their GDS, with the project's own
 # checks beside it. The top's run reads the tile's whole run, so it starts
 # once that has ended, and the top's layout is built beside the tile's run.
-OWN_CHECKS = equiv xcheck scan-sim-tile scan-sim-top flat-timing targets
+OWN_CHECKS = equiv xcheck scan-sim-tile scan-sim-top flat-timing targets check-layout-gds
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 signoff:
