@@ -49,10 +49,12 @@ route: tile-route top-route
 
 # SIGN-OFF CHECKS
 # The sources, bench, coverage and mutants of both levels, each level's
-# constraints and taps on its placed layout, and the slack and routing of
-# each routed level. An item listed in signoff/pending leaves a run open,
-# which passes here.
-DESIGN_CHECKS = lock,design,bench,coverage,mutants,goals
+# constraints and taps on its placed layout, and the slack, routing and
+# placement of each routed level. The goals join the routed run, since they
+# take the outline from the layout and the round from the bench. An item
+# listed in signoff/pending leaves a run open, which passes here.
+DESIGN_CHECKS = lock,design,bench,coverage,mutants
+ROUTED_CHECKS = slack,routing,placement,bench,goals
 
 check-design-tile:
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only $(DESIGN_CHECKS) --out build/signoff/$(TILE).design
@@ -61,10 +63,10 @@ check-design-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(DESIGN_CHECKS) --out build/signoff/$(TOP).design
 
 check-routed-tile: tile-route
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only slack,routing --out build/signoff/$(TILE).routed
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff/$(TILE).routed
 
 check-routed-top: top-route
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only slack,routing --out build/signoff/$(TOP).routed
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff/$(TOP).routed
 
 check-routed: check-routed-tile check-routed-top
 
