@@ -7,6 +7,8 @@ module nms_tb;
   localparam int unsigned NUM_TILES = nms_pkg::NUM_TILES;
   localparam int unsigned RANK0 = nms_pkg::RANK0_LATENCY;
   localparam int unsigned ROUND = nms_pkg::ROUND_LEN;
+  localparam int unsigned TABLE_A = 12;      // the interface's latency table
+  localparam int unsigned TABLE_L = 106;
   localparam int unsigned GRACE = 8;         // clk cycles for rst_n to reach the ports
   localparam real PCLK_NS = 10.0;
   localparam real STALE_NS = 250.0;          // a list status word has arrived by then
@@ -241,6 +243,11 @@ module nms_tb;
   int unsigned lists_done;
   int unsigned lists_ended;
   int unsigned kept_checked;
+  int unsigned table_a;
+  int unsigned table_l;
+  int unsigned table_checked;
+  int unsigned table_missed;
+  nms_job tag_jobs[64];      // latest list accepted under each tag
   bit judge;
   bit first_reset_seen;
   int unsigned judge_from;
@@ -339,6 +346,7 @@ module nms_tb;
     job.last_cycle = c;
     job.tag = tags_accepted % 64;
     tags_accepted++;
+    tag_jobs[job.tag] = job;
     job.end_cycle = c + RANK0 + count * ROUND;
     for (int unsigned r = 0; r < count; r++) begin
       word = job.list.kept[r];
@@ -354,6 +362,47 @@ module nms_tb;
     void'(segment_add(0, edge_time, cycle_time(job.end_cycle), 1));
   endfunction
 
+  // LATENCY TABLE
+  // Every kept box on the port is judged on its own fields: its tag names
+  // the list, whose tlast cycle t gives the tabled cycle t + A + rank x L.
+  // A and L are the document's, not nms_pkg's, so that a change to the
+  // round schedule fails here until the table is updated.
+  function automatic void table_miss(string message);
+    fail(message);
+    $error("LATENCY TABLE MISS: %s", message);
+  endfunction
+
+  function automatic void table_check(int unsigned c, logic [95:0] data);
+    nms_job job;
+    int unsigned rank;
+    int unsigned due;
+    string message;
+
+    table_checked++;
+    message = "";
+    job = null;
+    if ($isunknown(data))
+      message = $sformatf("kept box at cycle %0d has unknown bits (%024x)", c, data);
+    else begin
+      job = tag_jobs[data[95:90]];
+      rank = data[89:80];
+      if (job == null || c <= job.last_cycle)
+        message = $sformatf("kept box of tag %0d rank %0d at cycle %0d follows no accepted tlast beat", data[95:90], rank, c);
+      else begin
+        due = job.last_cycle + table_a + rank * table_l;
+        if (c != due)
+          message = $sformatf("%s rank %0d left at cycle %0d, the table gives %0d (tlast at %0d)", job.list.name, rank, c, due, job.last_cycle);
+      end
+    end
+
+    if (message != "") begin
+      table_missed++;
+      table_miss(message);
+    end
+    else
+      job.table_seen++;
+  endfunction
+
   function automatic void list_end(int unsigned c);
     nms_job job;
 
@@ -365,6 +414,8 @@ module nms_tb;
     job.ended = 1;
     if (job.kept_seen != job.list.count)
       fail($sformatf("%s ended with %0d of %0d kept boxes seen", job.list.name, job.kept_seen, job.list.count));
+    if (job.table_seen != job.list.count)
+      table_miss($sformatf("%s ended with %0d of %0d kept boxes at their tabled cycles", job.list.name, job.table_seen, job.list.count));
     history_push(LIST_END, job.status_word, edge_time, edge_time + STALE_NS);
   endfunction
 
@@ -442,6 +493,9 @@ module nms_tb;
       segment_close(1, UNKNOWN, cycle_time(c));
       void'(segment_add(1, cycle_time(c), FOREVER_NS, 1));
     end
+
+    if (valid === 1'b1)
+      table_check(c, data);
 
     // Kept port in the reset window
     if (core_reset_active && c >= core_reset_cycle + GRACE) begin
@@ -1504,6 +1558,7 @@ module nms_tb;
     if (expect_cycle.size() != 0)
       fail($sformatf("%0d kept boxes still expected at the end", expect_cycle.size()));
     $display("%0d lists ended, %0d kept boxes and %0d APB transfers checked", lists_ended, kept_checked, apb_completed);
+    $display("LATENCY TABLE %0d kept boxes checked against t + %0d + rank x %0d, %0d off it", table_checked, table_a, table_l, table_missed);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1551,6 +1606,10 @@ module nms_tb;
     lists_done = 0;
     lists_ended = 0;
     kept_checked = 0;
+    table_checked = 0;
+    table_missed = 0;
+    foreach (tag_jobs[i])
+      tag_jobs[i] = null;
     judge = 0;
     first_reset_seen = 0;
     judge_from = 0;
@@ -1582,6 +1641,10 @@ module nms_tb;
       cases_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", clk_ns))
       clk_ns = 0.833;
+    if (!$value$plusargs("table_a=%d", table_a))
+      table_a = TABLE_A;
+    if (!$value$plusargs("table_l=%d", table_l))
+      table_l = TABLE_L;
     gaps = test_name inside {"basic", "edge", "overflow", "apb", "reset_apb"};
     if ($test$plusargs("gaps"))
       gaps = 1;

@@ -29,6 +29,7 @@ package nms_tb_pkg;
     int unsigned end_cycle;
     int unsigned tag;
     int unsigned kept_seen;
+    int unsigned table_seen;      // kept boxes at their tabled cycles
     int unsigned kept_cycles[$];
     bit [31:0] status_word;
 
