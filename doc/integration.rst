@@ -1,89 +1,351 @@
 Integration notes
 =================
 
-Ponderosa-NMS is delivered as one hard macro, ``ponderosa_nms``, that
-contains NUM_TILES = 7 copies of the hard macro ``nms_tile``. These notes give
-what the chip integrator needs to place, connect, time and power it. Ports,
-registers, latency and reset behaviour are in the interface document, and are
-not repeated here.
+Ponderosa-NMS is one hard macro, ``ponderosa_nms``, of 436.014 x 218.160 um
+in ASAP7. It holds seven copies of the hard macro ``nms_tile`` in two rows,
+with the spine between them, and every port of the chip's interface is on
+the top. Ports, registers, resets and the latency table are defined in the
+interface document. Unless a row says otherwise, the figures here are
+those of the routed layout of top 5b and its whole sign-off run
+(``runs/top_04_scan_entry_and_clock_station.rst``), and of the tile's whole
+run recorded there.
 
-Placement
----------
+Pins
+----
 
-* The macro is 436.014 x 218.160 um (1.9986 : 1), to sit between the
-  detection-head accelerator on the west and the tracker on the east. The
-  specification's Outline section derives it from the tile.
-* Box input pins (``s_axis_``) are on the west edge on M4, centred on the
-  spine. ``s_axis_tlast`` and ``s_axis_tready`` are side by side, because the
-  combinational path between them has only 103 ps at the slow corner. The
-  neighbour must drive ``tlast`` from a register close to the edge and capture
-  ``tready`` in a register close to the edge.
-* Kept-box pins (``m_kept_``) are on the east edge on M4.
-* APB pins, both clocks and both resets are on the north edge on M5, in the
-  channel nearest mid-width. ``clk`` enters there and reaches the tree root at
-  the spine's centre.
-* Scan pins are on the south edge on M5, in the west outer channel.
-* Signals use M1 to M7. M8 and M9 carry only the supply mesh, and the
-  integrator's own M8 and M9 routes must not cross the macro.
+Signal pins lie on the die edge, each 0.024 um wide and 0.084 um deep. The
+macro's own routing uses M1 to M7. M8 and M9 carry only the supply mesh, so
+the SoC's signal routes must not cross the macro on them.
 
-Clocks and constraints
-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - pitch
+   * - west
+     - M4
+     - 83: from south to north ``s_axis_tdata[31:0]``, ``[79:64]``,
+       ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``s_axis_tdata[63:32]``
+     - y 91.356 to 126.780
+     - 0.432 um, every 9th track
+   * - east
+     - M4
+     - 97: ``m_kept_valid``, then ``m_kept_data[0]`` to ``[95]`` northwards
+     - y 92.940 to 125.196
+     - 0.336 um, every 7th track
+   * - north
+     - M5
+     - 85: from west to east ``apb_paddr``, ``apb_pwdata``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``pclk``, ``presetn``, ``clk``,
+       ``rst_n``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - x 215.964 to 219.996
+     - 0.048 um, every track
+   * - south
+     - M5
+     - 11: ``scan_en``, ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
+     - x 0.588 to 6.828
+     - 0.624 um, every 13th track
+   * - top face
+     - M9
+     - ``VDD``, ``VSS`` (see Power)
+     - whole die
+     - 5 um for each net
+
+The box pins face the spine, so that the stream reaches the loader and the
+output registers over the shortest wire. ``s_axis_tlast`` and
+``s_axis_tready`` are side by side because the path between them is
+combinational, and the budgets below leave it 103 ps. The neighbour must
+drive ``s_axis_tlast`` from a register near the edge and capture
+``s_axis_tready`` in a register near the edge. The north pins lie in the
+channel between the second and third tile columns, and the south pins in the
+west outer channel. The spans and pitches come from ``flow/top/pins.tcl`` as
+placed in the floorplan and are read from the routed DEF.
+
+The tile is placed only inside the top. Its 216 signal pins lie on the edge
+that faces the spine, on M5 every 8th free track (0.384 um) between its
+supply straps, and its supply pins are 33 ``VDD`` and 33 ``VSS`` straps on
+M5, 0.12 um wide at a pitch of 2.976 um (``build/nms_tile/views/nms_tile.lef``).
+
+Clocks
+------
+
+Both clocks enter on the north edge, ``pclk`` at x = 218.220 um and ``clk``
+at x = 218.316 um, and run down the channel to the tree roots in the spine.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - period
-     - relation
+     - ``func``
+     - ``shift``
+     - setup, hold uncertainty
+     - mean arrival at the port registers, slow corner
    * - ``clk``
      - 833 ps
-     - core clock, one eighth of the fabric's LPDDR5X rate
+     - 5 ns
+     - 25 ps, 8 ps
+     - 540 ps
    * - ``pclk``
      - 10 ns
-     - asynchronous to ``clk``
-   * - both, ``shift`` mode
      - 5 ns
-     - scan shift, with ``scan_en`` high
+     - 300 ps, 8 ps
+     - 148 ps
 
-The SDC of each level and mode is in ``constraints/``. Port budgets count from
-the mean clock arrival at the port registers. Every path between ``clk`` and
-``pclk``, and from ``rst_n`` and ``presetn``, is bounded to 833 ps and has no
-hold check. The integrator's own constraints must keep both clocks
-asynchronous, and must not add a false path over the crossings, which the
-macro's bound already covers.
+The two clocks are asynchronous. Every path between them, and from each
+reset pin, is bounded to 833 ps with no hold check, and the SoC's
+constraints must keep both clocks asynchronous. The arrivals are those of
+sign-off's ``clocks`` check (port skew 14.9 ps on ``clk``), and the SoC's
+clock tree must balance its own registers at the macro's pins against
+them.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and enter two-flop
-synchronizers. ``rst_n`` must stay low for at least 9 ``clk`` cycles and
-``presetn`` for 4 ``pclk`` cycles, with both clocks running. Either can be
-applied alone. After ``rst_n`` the core fetches its configuration from the
-APB registers by itself, so software need not write them again.
+Both resets are active low and asynchronous at the pins, and each enters a
+two-flop synchronizer on its own clock. Either can be applied alone, and
+neither needs the other clock to run.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-There are five chains, built from ``SDFHx1``-class flops, which have only
-an inverted output, so each chain's polarity is the parity of its length.
-Chains 0 to 3 run on ``clk`` through one plain entry flop (``DFFHQNx1``, also
-inverting), then through every tile and then through the top's own flops. Chain 4 runs on ``pclk``. ``scan_en`` is high for shift and low
-for capture and function. No chain ends on the first stage of a synchronizer.
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 9 ``clk`` cycles
+     - clears the core: a running list is abandoned and its remaining boxes
+       never leave, ``s_axis_tready`` and the kept port are 0 from the fifth
+       cycle, list tags and lists done restart at 0. Afterwards the core
+       takes a copy of the APB registers as they stand, so software need not
+       write them again, and ``s_axis_tready`` rises once it has landed.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - returns the APB registers to their reset values, which are copied to
+       the core at once. Running lists complete, and a list that ends during
+       the reset is not reported in ``LIST_STATUS``.
 
 Power
 -----
 
-The macro has one supply, ``VDD``, and one ground, ``VSS``. It is fed from the
-SoC's bumps, each net on a 40 um grid with the two grids offset by 20 um, on
-the macro's M9 straps. The static drop budget is 2% of the supply, 0.4% inside
-a tile and 1.6% at the top. The SRAM macros are counted at 2.0 mW for each
-128 x 64 and 1.6 mW for each 64 x 64, and their views are typical only, so
-every timing figure through them carries a 10% derate and is an estimate.
+The macro has one supply, ``VDD`` at 0.7 V, and one ground, ``VSS``. Its
+pins are the M9 straps of its mesh, which is built by ``flow/top/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+     - ``VSS`` centres
+     - ``VDD`` centres
+   * - M9
+     - vertical
+     - 1.2 um wide, 1.3 um apart, 5 um pitch for each net, 86 of each
+     - x = 5, 10, ... 430 um
+     - x = 7.5, 12.5, ... 432.5 um
+   * - M8
+     - horizontal
+     - 1.2 um wide, 1.3 um apart, 5 um pitch for each net
+     - y = 5, 10, ... 215 um
+     - y = 2.5, 7.5, ... 217.5 um
+
+The SoC is expected to feed the mesh from bumps every 40 um for each net
+with 10 um pads, the ground bumps on multiples of 40 um from the macro's
+origin and the power bumps offset by 20 um in x and y (``BUMP_*`` in
+``flow/top/config.mk``). That is 66 ground and 55 power bumps over the
+macro, each landing on the straps of its net under its pad (two for
+power, up to three for ground).
+The strap offsets follow the ground bump grid, so a placement of the macro
+that moves its origin off that grid needs the mesh to be built again.
+
+The block's budget of static drop is 2% of the supply, from ideal supplies
+at the bumps: 1.6% at the top and 0.4% inside a tile (sign-off's ``ir``
+limits of the two levels). Measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - worst point
+     - run
+   * - top
+     - 1.49% (10.4 mV)
+     - 1.04% (7.3 mV)
+     - register file pins in the spine
+     - top 5b
+   * - tile
+     - 0.18% (1.3 mV)
+     - 0.24% (1.7 mV)
+     - cells near (46, 77) um in the tile
+     - tile whole run
+
+Inside a tile the two add, so the block's worst static drop is at most
+1.73%. That leaves 0.27% (1.9 mV) of a 2% chip budget for the SoC's own
+drop to the bumps, which none of these figures contains. At its full budget
+the block would leave the SoC nothing. Dynamic drop was not analysed. Both figures rest on
+the SRAM power below and are estimates, as is the power of the workload,
+260 mW (top 5b) with each tile at 22.4 mW.
+
+Port budgets
+------------
+
+Delays count from the mean arrival of the port's clock at the macro's port
+registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R``. The SDC of each
+level and mode is in ``constraints/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` input, output delay (max)
+     - ``shift`` input, output delay (max)
+     - load
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - ``clk``
+     - 330 ps in
+     - 2 ns in
+     -
+   * - ``s_axis_tready``
+     - ``clk``
+     - 375 ps out
+     - 2 ns out
+     - 5 fF
+   * - ``m_kept_valid``, ``m_kept_data``
+     - ``clk``
+     - 375 ps out
+     - 2 ns out
+     - 5 fF
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``pclk``
+     - 5 ns in
+     - 2 ns in
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 5 ns out
+     - 2 ns out
+     - 10 fF
+   * - ``scan_en``, ``scan_in[3:0]``
+     - ``clk``
+     - 330 ps in
+     - 2 ns in
+     -
+   * - ``scan_out[3:0]``
+     - ``clk``
+     - 375 ps out
+     - 2 ns out
+     - 5 fF
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 330 ps in, 375 ps out
+     - 2 ns each way
+     - 5 fF
+   * - ``rst_n``, ``presetn``
+     - none
+     - 833 ps bound, no hold
+     - 833 ps bound, no hold
+     -
+
+Every minimum delay is 0. ``func`` holds ``scan_en`` at 0 and ``shift``
+at 1.
+
+Scan
+----
+
+Scan uses ``SDFHx1`` flops, inserted and stitched in layout. The top has
+five chains, and none of them inverts (``make scan-sim-top``, top 5a, and
+the same on top 5b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 3
+     - ``scan_in[m]``, ``scan_out[m]``
+     - ``clk``
+     - 13,289, 13,297, 13,289, 13,297
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 118
+
+That is 53,286 flops. Chain m of 0 to 3 runs through an entry flop, then
+chain m of every tile in turn, then the top's own ``clk`` flops. ``scan_en``
+is high for shift and low for capture and function, and it opens the 15
+clock gates of the top in shift. No chain ends on the first stage of a
+synchronizer.
+
+Kept-box slots
+--------------
+
+The kept port has no back-pressure, so the receiver must take
+``m_kept_data`` in the one cycle where ``m_kept_valid`` is high. Rank r of a
+list leaves at cycle t + 12 + r x 106, where t is the cycle at which the
+list's ``tlast`` beat was accepted (interface document, Latency table).
+Two kept words are therefore never closer than 106 ``clk`` cycles, within a
+list or across lists. Under the reset kept limit of 256 the last box leaves
+27,042 cycles after the ``tlast`` beat (sign-off's ``bench_full_list_cycles``
+of top 5b and of the run that added the table check), and the last box of a
+full list of 448 leaves after 47,394 cycles by the table.
+
+SRAM models
+-----------
+
+Each of the seven banks holds one ``fakeram7_128x64`` (geometry) and one
+``fakeregfile_64x64`` (scores). These are the kit's memory models, with
+three limits:
+
+* Their timing views are typical only and serve every corner, with a cell
+  derate of 0.90 and 1.10 in the SDC.
+* Their power is the fixed figure of sign-off's limits, 2.0 mW for each
+  128 x 64 and 1.6 mW for each 64 x 64.
+* They have no layout, so the GDS holds them as empty cells.
+
+Every timing, power and drop figure that rests on them is an estimate. The
+memories of the SoC's library must replace them, and timing, power and drop
+must then be run again.
 
 Deliverables
 ------------
 
 ``make views`` writes, for each level, the GDS, the LEF abstract, a Liberty
-model per corner, the netlist, the SPEF per corner and the SDC of each mode,
-into ``build/views/``. The kept-box latency table is in the interface
-document, Latency table.
+view for each corner, the routed netlist, the SPEF and the SDC of each mode
+into ``build/views/``, and the top's latency table as
+``build/views/ponderosa_nms/latency_table.csv``.
+
+Open items
+----------
+
+* The clock slew on the clock pins' wire (``signoff/pending``). The port
+  driver takes ``clk`` and ``pclk`` 90 um down the north channel to the
+  first cell of each tree, which reads 72.7 ps at the ``pclk`` pin, 78.9 ps
+  at the ``pclk`` tree's first buffer and 63.6 ps at the ``clk`` tree's first
+  cell at the slow corner, over the flow's 60 ps, so ``make targets`` fails
+  (top 5b). The clock station of top 5c to 5e closed it but failed
+  sign-off's port skew, and was not kept.
+* The layout depends on the make goal, and layouts built on another host
+  differ from ours (CI failed ``slack`` by 12 ps on one). The figures here
+  hold for layouts built with ``make top-route`` or ``make top-gds`` on this
+  machine.
+* Drop and power are estimates, because of the SRAM models above.
+* Mutant survivors at the top change nothing at the ports, and two
+  ``reset_active`` faults show only from a random power-up state.
+* The loader is placed freely rather than at the spine's west end, where its
+  wires overflowed global routing.
+* The flow's own timing of the top reads 40 to 150 ps below sign-off's,
+  because it derates the port budgets' reference clock at both ends.
+* Sign-off found nothing to judge in ``frozen``, ``antenna``, ``faults`` and
+  ``record`` at the top.
+* The pin figures were read from the routed DEF of top 5b. The top's LEF
+  abstract from ``make views`` was not compared with them.

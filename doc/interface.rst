@@ -176,6 +176,47 @@ cycle t + 1 through that cycle, so the next list's ``tlast`` beat can be
 accepted at cycle t + A + n x L + 1 at the earliest. An empty list, or a list
 under a kept limit of 0, keeps n = 0 boxes and ends at t + 12.
 
+The testbench judges every kept box against this table. In each cycle where
+``m_kept_valid`` is high it takes the list from the tag field and the rank
+from the rank field, and the cycle must be exactly t + 12 + r x 106, where t
+is the cycle at which that list's ``tlast`` beat was accepted. A box off the
+table is an ``$error``, and so is a list that ends with fewer boxes at their
+tabled cycles than it kept. A and L are written into the testbench from this
+table and are not read from ``nms_pkg``, so a change to the round schedule
+fails the testbench until the table follows it. Each run ends with a line
+such as::
+
+   LATENCY TABLE 406 kept boxes checked against t + 12 + rank x 106, 0 off it
+
+The table is shown by these checks:
+
+* sign-off's ``bench`` check of ``ponderosa_nms``, items ``run/test=NAME``
+  for the 12 runs (workload, basic, full, edge, overflow, limit, geometry,
+  apb, reset_core, reset_apb, reset_both, reset_sweep). On the commit that
+  added the check they checked 2,286 kept boxes on the RTL, none off the
+  table.
+* sign-off's ``gatesim`` check of ``ponderosa_nms``, items
+  ``synth/test=NAME`` and ``final/test=NAME``, which repeat every run on the
+  synthesized and the routed top netlist (the tiles as RTL) from three
+  random starts and from all ones. On the routed layout of top 5b they
+  checked 9,144 kept boxes on each netlist, none off the table.
+* sign-off's ``gatesim`` check of ``nms_tile``, with the same items, which
+  repeat every run with each of the seven tiles replaced by the tile's
+  synthesized and routed netlist. On the tile's layout of its whole run
+  they checked 9,144 kept boxes on each netlist, none off the table.
+* the figures ``bench_round_cycles`` (L) and ``bench_full_list_cycles``
+  (A + 255 x L, rank 255 of the workload's full list), which the workload
+  run prints, 106 and 27,042 in the bench run above, and sign-off's goal
+  ``round_turnaround_cycles``, which is ``bench_round_cycles`` less 100.
+* ``make -f tb/latency.mk latency``, the workload and full runs on the RTL in
+  the four-state simulator, and ``make -f tb/latency.mk bad``, the full run
+  with the table moved to A = 13 and then to L = 107 (``+table_a=13``,
+  ``+table_l=107``). The bad run must fail, and it found 256 and then 255 of
+  the 256 boxes off the table.
+
+The tile has no table of its own. Its outputs come at fixed round cycles
+(Tile ports below), which the tile's unit testbench checks.
+
 Configuration and status registers
 ----------------------------------
 
