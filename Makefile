@@ -13,7 +13,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 .PHONY: top-synth top-floorplan top-place top-picture top-sources
 .PHONY: top-cts top-route top-gds top-abstract top-signoff views
 .PHONY: check-design check-design-tile check-design-top check-early check-early-tile check-early-top
-.PHONY: equiv equiv-tile equiv-top xcheck scan-sim-tile scan-sim-top checks-bad
+.PHONY: equiv equiv-tile equiv-top xcheck latency scan-sim-tile scan-sim-top checks-bad
 .PHONY: check-routed check-routed-tile check-routed-top signoff
 .PHONY: flat-timing targets
 
@@ -104,6 +104,10 @@ equiv: equiv-tile equiv-top
 xcheck:
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk xcheck
 
+# The kept boxes of the workload and a full list against the latency table.
+latency:
+	$(CHECK_MAKE) tb/latency.mk latency
+
 scan-sim-tile: tile-place
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile scan
 
@@ -138,6 +142,7 @@ check-layout-gds: tile-gds top-gds
 checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
+	$(CHECK_MAKE) tb/latency.mk bad
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
@@ -157,7 +162,7 @@ ci:
 # The whole sign-off of both levels from their GDS, with the project's own
 # checks beside it. The top's run reads the tile's whole run, so it starts
 # once that has ended, and the top's layout is built beside the tile's run.
-OWN_CHECKS = equiv xcheck scan-sim-tile scan-sim-top flat-timing targets check-layout-gds
+OWN_CHECKS = equiv xcheck latency scan-sim-tile scan-sim-top flat-timing targets check-layout-gds
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 signoff:
