@@ -37,6 +37,9 @@ export SCAN_CHAINS = 4
 # Hold is repaired at the fast corner, so the stages behind the tree load both.
 export TREE_CORNERS = slow fast
 export CTS_MAX_SLEW = 60
+# The timer reads as sign-off does (tools/hooks/layout.tcl), so repair leaves
+# margins for the change from estimated to extracted wires.
+export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
 
 # ROUTING

@@ -17,7 +17,7 @@ source flow/tile/tree_constraints.tcl
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt

@@ -75,6 +75,9 @@ LAYOUT_CHECK = scripts/check_top_layout.tcl
 # HANDSHAKE
 # The buffer that takes s_axis_tlast's loads other than the port gate.
 export TLAST_FANOUT_BUFFER = BUFx4f_ASAP7_75t_R
+# The size of the SLVT input and output buffers on the path from s_axis_tlast
+# to s_axis_tready.
+export HANDSHAKE_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # SCAN
 # Chains 0 to 3 run through the tiles first, chain 4 holds the pclk flops.
@@ -101,6 +104,9 @@ export CLOCK_DELAY_BUFFER = BUFx6f_ASAP7_75t_R
 # gave them 75 ps at the slow corner, BUFx24 takes that load under 60 ps for
 # the same input load.
 export SRAM_CLOCK_BUFFER = BUFx24_ASAP7_75t_R
+# The timer reads as sign-off does (tools/hooks/layout.tcl), so repair leaves
+# margins for the change from estimated to extracted wires.
+export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
 # Every SRAM input may take a few hold buffers, more than the repair's
 # default share of the cells.

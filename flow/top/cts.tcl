@@ -58,16 +58,24 @@ puts "cts: [llength $handshake] nets kept from s_axis_tlast to s_axis_tready, [l
 
 # The path has 103 ps at the slow corner (833 - 330 - 375 - 25), so its
 # input buffer, gate and output buffer are SLVT cells, as the specification's
-# floorplan asks.
+# floorplan asks. The buffers take a fixed size, and repair leaves all three
+# alone, since it would trade their flavour for slack that it can see.
+set handshake_cells {}
 foreach net [lrange $handshake 1 end] {
   set inst [[$net getFirstOutput] getInst]
   set master [[$inst getMaster] getName]
   set fast [regsub {_(R|L)$} $master {_SL}]
+  if {[regexp {^BUF} $master]} {
+    set fast $::env(HANDSHAKE_BUFFER)
+  }
+  set cell [get_cells [string map {\\ {}} [$inst getName]]]
   if {$fast ne $master} {
-    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [get_lib_cells */$fast]
+    replace_cell $cell [get_lib_cells */$fast]
     puts "cts: [$inst getName] $master -> $fast"
   }
+  lappend handshake_cells $cell
 }
+set_dont_touch $handshake_cells
 detailed_placement
 
 # ROOT
@@ -112,7 +120,8 @@ report_clock_balance $::env(REPORTS_DIR)/4_cts_balance_tree.txt
 
 # REPAIR
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement
 check_placement -verbose

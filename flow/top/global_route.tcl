@@ -13,7 +13,8 @@ set congestion $::env(REPORTS_DIR)/5_1_congestion.rpt
 global_route -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $congestion
