@@ -334,20 +334,122 @@ the same change, after which they read +215.4 ps and +58.1 ps. The tile's
 worst endpoints are all between registers, and the change moves none of
 them. The tile was not rebuilt.
 
+The timer's own factors off
+---------------------------
+
+The remaining gap lay in the layout hook's ``set_signoff_aim``, so the hook
+now aims at a sign-off by tables alone (``set_signoff_aim -placed``: no
+crosstalk, a share of 1). With the flow reading as sign-off does, repair
+no longer pads for margin of its own, so the stages behind the tree keep a
+setup margin of 15 ps (``SETUP_MARGIN``) beside the hold margin of 5 ps. The
+handshake path's three cells are set to SLVT with BUFx6f buffers and kept
+from repair. Both levels were built again from synthesis at 8 threads with
+the output budgets of both levels changed (tile 4, top 7), and sign-off's
+``slack``, ``electrical`` and ``clocks`` ran on each routed layout (all
+passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - tile 3
+     - tile 4
+     - top 5b
+     - top 7
+   * - sign-off func setup, SS
+     - +38.4
+     - +33.0
+     - +47.4
+     - +20.3
+   * - sign-off hold, worst corner
+     - +6.4
+     - +6.7
+     - +10.0
+     - +5.1
+   * - flow setup WNS (``6_final.rpt``)
+     - 
+     - +27.9
+     - -70.0
+     - +20.1
+   * - flow hold WNS (``6_final.rpt``)
+     - 
+     - +6.6
+     - -70.2
+     - +4.1
+
+The comparison on top 7 (``SIGNOFF_RUN=build/signoff/top.aim``):
+
+.. code-block:: text
+
+   worst setup: sign-off SS +20.3 flow slow +20.1 sign-off FF +55.7 flow fast +231.3
+   worst hold: sign-off SS +13.0 flow slow +12.1 sign-off FF +5.1 flow fast +4.1
+
+   setup at SS, ps (gap: flow less sign-off)
+   endpoint                           startpoint (sign-off)                   sign-off SS  flow slow   gap
+   s_axis_tready                      s_axis_tlast                                  +20.3      +20.1  -0.2
+   u_loader.beat_box[43]$_DFFE_PP_/D  s_axis_tlast                                  +29.1      +25.2  -3.9
+   u_loader.beat_box[21]$_DFFE_PP_/D  s_axis_tlast                                  +37.2      +34.1  -3.2
+   m_kept_data[7]                     u_output.m_kept_data[7]$_SDFF_PP0_/QN         +38.3      +37.6  -0.6
+   m_kept_data[36]                    u_output.m_kept_data[36]$_SDFF_PP0_/QN        +38.6      +35.4  -3.2
+   m_kept_data[45]                    u_output.m_kept_data[45]$_SDFF_PP0_/QN        +39.9      +37.7  -2.2
+   m_kept_data[26]                    u_output.m_kept_data[26]$_SDFF_PP0_/QN        +40.1      +38.1  -2.0
+   m_kept_data[13]                    u_output.m_kept_data[13]$_SDFF_PP0_/QN        +40.5      +38.8  -1.7
+   m_kept_data[17]                    u_output.m_kept_data[17]$_SDFF_PP0_/QN        +40.6      +38.7  -1.9
+   m_kept_valid                       u_output.m_kept_valid$_SDFF_PP0_/QN           +40.7      +39.2  -1.5
+   m_kept_data[3]                     u_output.m_kept_data[3]$_SDFF_PP0_/QN         +41.4      +39.7  -1.6
+   m_kept_data[43]                    u_output.m_kept_data[43]$_SDFF_PP0_/QN        +41.5      +37.5  -4.0
+
+   hold at FF, ps (gap: flow less sign-off)
+   endpoint                                              startpoint (sign-off)                                 sign-off FF  flow fast   gap
+   g_bank[3].u_bank.entry_score[0][8]$_DFFE_PP_/SI       u_loader.rank0_box[35]$_DFFE_PP_/QN                          +5.1       +4.1  -1.0
+   u_loader.write_box[34]$_DFF_P_/SI                     u_loader.beat_box[5]$_DFFE_PP_/QN                            +6.5       +5.1  -1.3
+   u_loader.best_box[19]$_DFFE_PP_/SI                    u_loader.rank0_box[10]$_DFFE_PP_/QN                          +6.7       +5.6  -1.1
+   u_loader.best_box[45]$_DFFE_PP_/SI                    u_loader.rank0_box[5]$_DFFE_PP_/QN                           +6.9       +5.5  -1.4
+   g_bank[3].u_bank.entry_score[1][11]$_DFFE_PP_/SI      u_loader.best_box[51]$_DFFE_PP_/QN                           +7.4       +6.6  -0.8
+   u_loader.write_box[62]$_DFF_P_/SI                     u_loader.beat_box[43]$_DFFE_PP_/QN                           +8.3       +7.1  -1.2
+   u_sequencer.cfg_thr[9]$_DFFE_PP_/SI                   u_sequencer.cfg_thr[2]$_DFFE_PP_/QN                          +8.8       +8.9  +0.2
+   u_loader.write_box[20]$_DFF_P_/SI                     u_loader.beat_box[15]$_DFFE_PP_/QN                           +8.9       +7.4  -1.5
+   u_loader.rank0_box[30]$_DFFE_PP_/SI                   u_reselect.kept_box[37]$_DFFE_PP_/QN                         +8.9       +9.2  +0.3
+   g_bank[3].u_bank.box[52]$_DFFE_PP_/SI                 u_loader.best_box[58]$_DFFE_PP_/QN                           +9.3       +8.5  -0.8
+
+Of the 20 worst endpoints of each table, one differs by more than 5 ps in
+func mode (5.1 ps, setup) and none at hold. In shift mode five setup
+endpoints differ by 5 to 9.7 ps, all on the ``pclk`` to ``clk`` crossings of
+the configuration shadows, whose bound ignores the clock latency and which
+keep about 600 ps. They were not traced further.
+
+On tile 4 (``SIGNOFF_RUN=build/signoff/tile.aim``) hold agrees within
+0.5 ps, and setup between registers reads 3 to 12.5 ps short, 15 of the 20
+worst by more than 5 ps:
+
+.. code-block:: text
+
+   worst setup: sign-off SS +33.0 flow slow +27.9 sign-off FF +270.7 flow fast +269.8
+   worst hold: sign-off SS +12.6 flow slow +12.2 sign-off FF +6.7 flow fast +6.6
+
+   setup at SS, ps (gap: flow less sign-off)
+   endpoint                                            startpoint (sign-off)                              sign-off SS  flow slow    gap
+   u_clip.u_right.u_intersect.exit_low[24]$_DFF_P_/D   u_clip.u_right.u_select.exit_slope[3]$_DFF_P_/QN         +33.0      +27.9   -5.1
+   u_clip.u_right.u_intersect.exit_low[25]$_DFF_P_/D   u_clip.u_right.u_select.exit_slope[3]$_DFF_P_/QN         +33.1      +28.0   -5.1
+   u_area.pair_2[2][25]$_DFF_P_/D                      u_area.x_1[4][2]$_DFF_P_/QN                              +35.7      +30.1   -5.6
+   u_clip.u_left.u_intersect.exit_high[17]$_DFF_P_/D   u_clip.u_left.u_select.exit_slope[11]$_DFF_P_/QN         +36.1      +31.1   -5.0
+   u_frame.corner_y[47]$_DFF_P_/D                      u_frame.width_y_3[1]$_DFF_P_/QN                          +36.8      +33.5   -3.3
+   kept_area_q[19]$_DFF_P_/D                           kept_box_q[38]$_DFFE_PP_/QN                              +36.9      +32.9   -4.1
+
+The same session with sign-off's own SPEF files (``parasitics/SS.spef`` and
+``FF.spef`` of that run) in place of the flow's reads the same endpoints
+within 0.6 ps of sign-off, so the tile's gap is the flow's extraction, not
+its timer: the flow extracts in laypnr and sign-off in OpenROAD, with the
+same rules file. Setting the platform's via resistances on the cut layers
+before the flow's extraction, as sign-off's extraction script does, changed
+nothing. The gap is pessimistic, and the flow's extraction was left as it
+is.
+
 Not run
 -------
 
-* The tile and the top with the tile's change were not built. The change
-  restarts the tile's tree stages and, through the tile's views, every
-  stage of the top.
-* Top 6 was built at 4 threads. The flow builds at 8, which need not give
-  the same layout, and that layout was not timed.
-* No whole sign-off run was made of top 6, and the SLVT cells of the
-  handshake path were not restored.
-* The timer's own factors were left as the layout hook sets them. Without
-  them the flow's readings agree with sign-off's within about 5 ps on
-  every endpoint listed here but one, but that changes every repair of both
-  levels and was not tried in the flow.
+* No whole sign-off run was made here. The closing run of both levels
+  follows in its own record.
 * ``compare.py`` failed on a sign-off session cut short (``make -f
   scripts/flow_timing/flow_timing.mk bad``), on a missing mode, on a slack
   that is no number and on a missing ``clocks.tsv``.
