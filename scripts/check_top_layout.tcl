@@ -122,11 +122,53 @@ foreach upper $north lower $south {
   }
 }
 
+# CLOCK STATION
+# The rows named as the station stand at the north edge inside one channel
+# between two north tiles, at most STATION_ROWS rows tall.
+set station {}
+foreach row [$block getRows] {
+  if {[string match *_station* [$row getName]]} {
+    set box [$row getBBox]
+    if {$station eq ""} {
+      set station [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $station x0 y0 x1 y1
+      set station [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    set row_height [[$row getSite] getHeight]
+  }
+}
+if {$station eq ""} {
+  fail "no clock station rows"
+} else {
+  lassign $station x0 y0 x1 y1
+  if {$y1 != [$die yMax] || $y1 - $y0 > $::env(STATION_ROWS) * $row_height} {
+    fail "the clock station [microns $x0] [microns $y0] [microns $x1] [microns $y1] um is not at the north edge within $::env(STATION_ROWS) rows"
+  }
+  set between 0
+  foreach {left_tile right_tile} [concat {*}[lmap a $north b [lrange $north 1 end] {
+      if {$b eq ""} continue
+      list $a $b
+    }]] {
+    if {$x0 >= [lindex $left_tile 1] && $x1 <= [lindex $right_tile 0]} {
+      set between 1
+    }
+  }
+  if {!$between} {
+    fail "the clock station [microns $x0] to [microns $x1] um is not inside a north channel"
+  }
+}
+
 # TOP CELLS
 # Standard cells stay in the spine, or in the empty south slot of an odd
-# tile count, never in a channel.
+# tile count, never in a channel, but for the clock station. It holds one
+# buffer for each clock pin, driven by the pin alone, with end caps and
+# fillers.
 set outside 0
+set station_buffers {}
 foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
@@ -137,10 +179,40 @@ foreach inst [$block getInsts] {
   if {$tile_count % 2 && [$box yMax] <= $spine_bottom && [$box xMin] >= $slot_left} {
     continue
   }
+  if {$station ne "" && [$box xMin] >= [lindex $station 0] && [$box xMax] <= [lindex $station 2]
+      && [$box yMin] >= [lindex $station 1]} {
+    if {[regexp {^(TAPCELL|FILLER)} $master]} {
+      continue
+    }
+    if {$master eq $::env(CLOCK_PORT_BUFFER)} {
+      set input [[$inst findITerm A] getNet]
+      set ports [lmap bterm [$input getBTerms] {$bterm getName}]
+      if {[llength $ports] == 1 && [lindex $ports 0] in {clk pclk} && [llength [$input getITerms]] == 1} {
+        lappend station_buffers [lindex $ports 0]
+        continue
+      }
+    }
+    fail "[$inst getName] ($master) in the clock station is not a clock pin's buffer, end cap or filler"
+    continue
+  }
   incr outside
 }
 if {$outside > 0} {
   fail "$outside cells lie outside the spine"
+}
+# The buffers come with the clock tree, so a placed layout has none yet.
+set tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree 1
+    break
+  }
+}
+if {$tree && [lsort $station_buffers] ne {clk pclk}} {
+  fail "the clock station holds buffers for '[lsort $station_buffers]', not one each for clk and pclk"
+}
+if {!$tree && [llength $station_buffers]} {
+  fail "the clock station holds buffers before the clock tree"
 }
 
 # MACROS

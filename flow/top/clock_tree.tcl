@@ -63,6 +63,8 @@ proc top_register_clocks {} {
 # would slow the whole gated tree. The buffer sits beside the SRAM's clock
 # pins: its two pins are most of its load, and with the wire to the leaf on
 # its output, as first built, the pins' slew reached 98 ps at the slow corner.
+# That wire is then on the feed, whose driver is made as strong as a tile
+# branch's buffer where it is weaker: a BUFx3 there gave 77 ps.
 
 # Returns {instance {pins} gate} for each SRAM, after taking its clock pins
 # off their net.
@@ -155,6 +157,16 @@ proc attach_sram_clocks {detached} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend buffers $buffer
+
+    # The feed now also carries the wire to the SRAM's buffer, so a weak
+    # driver of the tree is raised to the drive of the tile branches.
+    set driver [[$feed getFirstOutput] getInst]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> drive flavour]
+        && $drive < $::env(SRAM_FEED_MIN_DRIVE)} {
+      set stronger [[ord::get_db] findMaster [regsub {_R$} $::env(TILE_CLOCK_BUFFER) _$flavour]]
+      puts "clock_tree: [$driver getName] [[$driver getMaster] getName] -> [$stronger getName] for $inst_name"
+      $driver swapMaster $stronger
+    }
   }
   return $buffers
 }

@@ -29,6 +29,10 @@ FLOORPLAN_INPUTS = $(ADDITIONAL_LEFS) $(SLOW_EXTRA_LIBS) $(FAST_EXTRA_LIBS) flow
 
 # FLOORPLAN
 export TILE_CHANNEL_MAX = 10
+# The clock station's rows at the north end of the clock channel, and its
+# distance from the tiles on either side.
+export STATION_ROWS = 16
+export STATION_GAP = 0.5
 export DIE_RATIO = 2
 export SPINE_LOGIC_ROWS = 10
 export MACRO_HALO = 1.08 0.27
@@ -100,10 +104,15 @@ export CTS_MAX_SLEW = 60
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 export TILE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER = BUFx6f_ASAP7_75t_R
+# The buffer under each clock pin in the clock station, which drives the
+# channel's wire to the tree. A BUFx6f left 67.8 ps at the root's input.
+export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 # Each register file's buffer drives its two clock pins, 25 fF each. BUFx12f
 # gave them 75 ps at the slow corner, BUFx24 takes that load under 60 ps for
 # the same input load.
 export SRAM_CLOCK_BUFFER = BUFx24_ASAP7_75t_R
+# A tree buffer that feeds an SRAM's buffer has at least this drive.
+export SRAM_FEED_MIN_DRIVE = 12
 # The timer reads as sign-off does (tools/hooks/layout.tcl), so repair leaves
 # margins for the change from estimated to extracted wires.
 export SETUP_MARGIN = 15

@@ -83,7 +83,11 @@ detailed_placement
 # spine's mid-height, and the tree fans out from there along the spine.
 set rows_low {}
 set rows_high {}
+# The clock station's rows at the north edge are no part of the spine.
 foreach row [$block getRows] {
+  if {[string match *_station* [$row getName]]} {
+    continue
+  }
   lappend rows_low [[$row getBBox] yMin]
   lappend rows_high [[$row getBBox] yMax]
 }
@@ -115,6 +119,72 @@ unset_dont_touch [get_cells $root_name]
 set tile_buffers [balance_tile_clocks $tile_pins [[$root findITerm Y] getNet]]
 set_dont_touch [get_cells [concat $root_name [lmap buffer [concat $tile_buffers $sram_buffers] {$buffer getName}]]]
 detailed_placement
+
+# CLOCK STATION
+# Each clock pin drives one buffer in the station's top rows, right under the
+# pin, which drives the channel's wire down to the tree. Every register of
+# the clock moves by the same delay. The buffers join the station's group
+# and are fixed on free sites by hand.
+set station_rows {}
+foreach row [$block getRows] {
+  if {[string match *_station* [$row getName]]} {
+    lappend station_rows [list $row [[$row getBBox] yMin]]
+  }
+}
+set station_rows [lsort -decreasing -integer -index 1 $station_rows]
+set station_group [$block findGroup clock_station]
+if {$station_group eq "NULL"} {
+  error "cts: the clock station has no group"
+}
+if {[llength $station_rows] < 2} {
+  error "cts: the clock station has [llength $station_rows] rows"
+}
+set port_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+set site_width [[[lindex $station_rows 0 0] getSite] getWidth]
+foreach clock {clk pclk} entry [lrange $station_rows 0 1] {
+  set row [lindex $entry 0]
+  set row_box [$row getBBox]
+  set pin [[$block findBTerm $clock] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  # Sites taken in the row by its end caps and taps
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set width [$port_master getWidth]
+  set best {}
+  for {set x [$row_box xMin]} {$x + $width <= [$row_box xMax]} {incr x $site_width} {
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    set distance [expr {abs($x + $width / 2 - $pin_x)}]
+    if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $x]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no free site for the $clock buffer in [$row getName]"
+  }
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net $clock \
+    -buffer_name clkbuf_port_$clock -net_name clknet_port_$clock]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
+  $inst setLocation [lindex $best 1] [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  $station_group addInst $inst
+  set_dont_touch $buffer
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "cts: %s drives %s at %.3f %.3f um" $clock [$inst getName] \
+    [expr {double([lindex $best 1]) / $dbu}] [expr {double([$row_box yMin]) / $dbu}]]
+}
+
 estimate_parasitics -placement
 report_clock_balance $::env(REPORTS_DIR)/4_cts_balance_tree.txt
 

@@ -48,6 +48,18 @@ if {$antennas > 0 || $markers > $fixed_markers} {
   error "finish: $antennas antenna violations and [expr {$markers - $fixed_markers}] markers on routed nets"
 }
 
+# PLACEMENT REGION
+# The clock station's exclusive region keeps other cells out while cells
+# move. None moves from here on, so the region and its group go. Sign-off's
+# placement check stops on the region with a vector range error, and passes
+# on the same layout without it.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches from the database.
 write_db $::env(RESULTS_DIR)/6_final.odb

@@ -154,6 +154,31 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
 
+# CLOCK STATION
+# clk and pclk enter on the north edge in the channel nearest mid-width. The
+# plan's port driver, a BUFx4, cannot drive the channel's 90 um down to the
+# spine within the tree's slew, so a few rows at the channel's north end hold
+# one buffer for each clock pin, and nothing else: an exclusive region keeps
+# every other cell out, and the clock tree stage adds the two buffers to its
+# group. The channel's obstructions stop a row short of the station, so that
+# the power grid reaches the rail on its lower edge. A hard placement
+# blockage did not keep global placement out.
+set mid [expr {$die_width / 2}]
+set best {}
+for {set gap 1} {$gap < $columns} {incr gap} {
+  set left [expr {$outer + ($gap - 1) * $column_pitch + $tile_width}]
+  set distance [expr {abs($left + $channel / 2 - $mid)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $left]
+  }
+}
+set station_gap [expr {round($::env(STATION_GAP) * $dbu)}]
+set station_left [expr {$margin + (([lindex $best 1] + $station_gap - $margin + $site_width - 1) / $site_width) * $site_width}]
+set station_right [expr {$margin + (([lindex $best 1] + $channel - $station_gap - $margin) / $site_width) * $site_width}]
+set station_bottom [expr {$die_height - $::env(STATION_ROWS) * $row_height}]
+set station [list $station_left $station_bottom $station_right $die_height]
+puts "floorplan: clock station [microns $station_left] [microns $station_bottom] [microns $station_right] [microns $die_height] um"
+
 set slot {}
 if {$tile_count % 2} {
   set slot_left [expr {$outer + ($columns - 1) * $column_pitch}]
@@ -163,6 +188,10 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] > $spine_bottom && [$box yMax] < $spine_top} {
     continue
+  }
+  if {[$box yMin] >= $station_bottom} {
+    odb::dbRow_create $block [$row getName]_station [$row getSite] $station_left [$box yMin] \
+      [$row getOrient] [$row getDirection] [expr {($station_right - $station_left) / $site_width}] $site_width
   }
   if {$slot ne "" && [$box yMax] < $spine_bottom} {
     set left [expr {((([lindex $slot 0] - $margin) + $site_width - 1) / $site_width) * $site_width + $margin}]
@@ -276,6 +305,17 @@ for {set gap 0} {$gap <= $columns} {incr gap} {
     lappend channels [list $left 0 $right $spine_bottom]
   }
 }
+set channels [lmap box $channels {
+  if {[lindex $box 0] == [lindex $best 1] && [lindex $box 3] == $die_height} {
+    lreplace $box 3 3 [expr {$station_bottom - $row_height}]
+  } else {
+    set box
+  }
+}]
+set station_region [odb::dbRegion_create $block clock_station]
+$station_region setRegionType EXCLUSIVE
+odb::dbBox_create $station_region {*}$station
+set station_group [odb::dbGroup_create $station_region clock_station]
 foreach box $channels {
   odb::dbBlockage_create $block {*}$box
   foreach layer [$tech getLayers] {
@@ -294,6 +334,14 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x [lindex $::env(MACRO_HALO) 0] \
   -halo_width_y [lindex $::env(MACRO_HALO) 1]
+
+# The station's end caps belong to it.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] >= [lindex $station 0] && [$box xMax] <= [lindex $station 2] && [$box yMin] >= [lindex $station 1]} {
+    $station_group addInst $inst
+  }
+}
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def

@@ -4,7 +4,25 @@ source flow/common/constraints.tcl
 
 set block [ord::get_db_block]
 
+# CLOCK STATION
+# Global placement runs without the clock station's rows, which come back
+# right after it. With them it spreads the whole spine differently, and the
+# tree built on that placement failed sign-off's port skew.
+set station_rows {}
+foreach row [$block getRows] {
+  if {[string match *_station* [$row getName]]} {
+    lappend station_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+foreach row $station_rows {
+  odb::dbRow_create $block {*}$row
+}
+puts "global_place: [llength $station_rows] clock station rows left out of global placement"
 
 # HANDSHAKE
 # The gate between s_axis_tlast and s_axis_tready gets a copy of its own for
