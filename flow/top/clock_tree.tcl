@@ -310,6 +310,139 @@ proc balance_tile_clocks {tiles root_net} {
   return $cells
 }
 
+# PORT REGISTERS
+# Sign-off holds the registers on paths to and from the ports within a share
+# of the period of the mean clock arrival, at every corner. The tree builder
+# balances all sinks alike and knows nothing of that, and repair buffers tree
+# nets one at a time after it. In the clock station's first layout, repair at
+# global routing put two and three buffers on two of the three branches below
+# the trunk, and the loader's port registers came 68 ps early. Early leaves
+# get delay buffers here. Late port registers cannot be mended that way, so
+# global routing stops on a layout whose port registers stay over the limit.
+
+# Clock pins of the top's clk registers that an input drives or that drive an
+# output. The clocks, the scan enable and the resets lead to no port budget.
+proc port_register_clocks {} {
+  set skip [concat $::env(SCAN_ENABLE) $::env(SYNTH_RESETS)]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set pins {}
+  foreach pin [top_register_clocks] {
+    if {[dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Each port register's distance from the mean arrival of the tree's sinks, as
+# sign-off takes it, worst first.
+proc port_offsets {pins corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set offsets [lmap pin $pins {list [expr {[clock_arrival $pin $corner] - $mean}] $pin}]
+  return [lsort -real -decreasing -index 0 [lmap entry $offsets {list [expr {abs([lindex $entry 0])}] {*}$entry}]]
+}
+
+proc port_skew_limit {} {
+  return [expr {[get_property [get_clocks clk] period] * $::env(PORT_SKEW_PERCENT) / 100.0}]
+}
+
+# The clock input of the cell that drives a register's clock pin.
+proc leaf_input {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    return ""
+  }
+  set leaf [$leaf getInst]
+  set master [[$leaf getMaster] getName]
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [$leaf findITerm A]
+  } elseif {[regexp {^ICG} $master]} {
+    return [$leaf findITerm CLK]
+  }
+  return ""
+}
+
+# Puts a delay buffer in front of every leaf that drives a port register more
+# than the target early at the slow corner, where the leaf's latest port
+# register stays within the target once the earliest is brought to it, and
+# runs update, which must legalize and estimate the wires again. Returns the
+# new buffers.
+proc balance_port_registers {target prefix update} {
+  set block [ord::get_db_block]
+  set pins [port_register_clocks]
+  set buffers {}
+  for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
+    set leaves {}
+    foreach entry [port_offsets $pins slow] {
+      lassign $entry distance offset pin
+      set input [leaf_input $pin]
+      if {$input ne ""} {
+        dict lappend leaves $input $offset
+      }
+    }
+    set added {}
+    dict for {input offsets} $leaves {
+      set early [expr {-[tcl::mathfunc::min {*}$offsets]}]
+      set late [tcl::mathfunc::max {*}$offsets]
+      if {$early <= $target || $late + $early - $target > $target} {
+        continue
+      }
+      set leaf [$input getInst]
+      set name [string map {\\ {}} [$leaf getName]]/[[$input getMTerm] getName]
+      set location [lmap value [$leaf getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+      set index [expr {[llength $buffers] + [llength $added]}]
+      lappend added [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins $name] \
+        -location $location -buffer_name ${prefix}_$index -net_name clknet_${prefix}_$index]
+      puts [format "clock_tree: %s gets a delay buffer, its port registers %.1f to %+.1f ps from the mean" \
+        $name [expr {-$early}] $late]
+    }
+    if {![llength $added]} {
+      break
+    }
+    set_dont_touch $added
+    lappend buffers {*}$added
+    uplevel #0 $update
+  }
+  puts "clock_tree: [llength $buffers] delay buffers for the port registers"
+  return $buffers
+}
+
+proc check_port_skew {} {
+  set limit [port_skew_limit]
+  set pins [port_register_clocks]
+  foreach corner $::env(CORNERS) {
+    set offsets [port_offsets $pins $corner]
+    lassign [lindex $offsets 0] distance offset pin
+    set over 0
+    foreach entry $offsets {
+      if {[lindex $entry 0] > $limit} {
+        incr over
+      }
+    }
+    puts [format "clock_tree: %s port skew %.1f ps at %s, limit %.1f, %d of %d port registers over" \
+      $corner $distance [get_full_name $pin] $limit $over [llength $pins]]
+    if {$over > 0} {
+      error "clock_tree: $over port registers lie over [format %.1f $limit] ps from the mean clock arrival at $corner"
+    }
+  }
+}
+
 # REPORT
 # Arrivals of the top's registers, and of each tile's registers as its pin
 # arrival and its own insertion delay, at each corner.
@@ -324,6 +457,11 @@ proc report_clock_balance {file} {
     puts $channel [format "%s: top registers %d, arrival %.1f to %.1f ps, mean %.1f, skew %.1f" $corner \
       [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
       [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    set ports [lsort -real [lmap pin [port_register_clocks] {clock_arrival $pin $corner}]]
+    set sinks [mean_clock_arrival clk $corner]
+    puts $channel [format "%s: port registers %d, arrival %.1f to %.1f ps, %+.1f to %+.1f from the mean of the tree's sinks %.1f" \
+      $corner [llength $ports] [lindex $ports 0] [lindex $ports end] [expr {[lindex $ports 0] - $sinks}] \
+      [expr {[lindex $ports end] - $sinks}] $sinks]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $::env(TILE_NAME)} {
         continue

@@ -113,6 +113,12 @@ export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER = BUFx24_ASAP7_75t_R
 # A tree buffer that feeds an SRAM's buffer has at least this drive.
 export SRAM_FEED_MIN_DRIVE = 12
+# Sign-off holds the port registers within 5% of the period of the mean
+# clock arrival. The tree stages aim at 20 ps, which leaves room for routing
+# and extraction, with up to six delay buffers in front of a leaf.
+export PORT_SKEW_PERCENT = 5
+export PORT_SKEW_TARGET = 20
+export PORT_SKEW_ROUNDS = 6
 # The timer reads as sign-off does (tools/hooks/layout.tcl), so repair leaves
 # margins for the change from estimated to extracted wires.
 export SETUP_MARGIN = 15

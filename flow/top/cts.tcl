@@ -190,6 +190,11 @@ report_clock_balance $::env(REPORTS_DIR)/4_cts_balance_tree.txt
 
 # REPAIR
 repair_design
+# Port registers early against the mean get delay buffers at their leaves.
+balance_port_registers $::env(PORT_SKEW_TARGET) clkbuf_port_cts {
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 

@@ -13,6 +13,12 @@ set congestion $::env(REPORTS_DIR)/5_1_congestion.rpt
 global_route -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_design
+# Repair may have buffered tree nets, so the port registers are balanced again.
+balance_port_registers $::env(PORT_SKEW_TARGET) clkbuf_port_route {
+  detailed_placement
+  global_route -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
@@ -61,6 +67,9 @@ report_design_area >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_clock_balance $::env(REPORTS_DIR)/5_1_balance.txt
+
+# PORT SKEW
+check_port_skew
 
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 write_def $::env(RESULTS_DIR)/5_1_global_route.def
