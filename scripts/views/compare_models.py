@@ -41,19 +41,33 @@ def table(rows, corner, first, second):
     return lines
 
 
-def compare(name, corner, model, layout, first, second, tolerance, listed):
+def compare(name, corner, model, layout, first, second, tolerance, listed, exceptions=(), constants=()):
     # Gaps are model slack minus layout slack: positive where the model is optimistic.
     lines = []
     failures = []
     notes = []
-    if set(model) != set(layout):
-        failures.append(f"{name}: {len(set(model) ^ set(layout))} names are in one table only")
+    # A port bounded by an exception alone (a reset's max-delay bound) has no
+    # counterpart in a Liberty model, which times it against the clock.
+    for key in sorted(set(model) & set(layout) & set(exceptions)):
+        for side, check in CHECKS.items():
+            value, other = model[key][side], layout[key][side]
+            text = lambda path: "-" if path is None else f"{path[0]:.2f}"
+            lines.append(f"  {key} {check}, bounded by an exception: model {text(value)} ps, layout {text(other)} ps, not compared")
+        del model[key], layout[key]
+    # A pin on a clock net is left out on the side where it carries the clock.
+    alone = {key for key in set(model) ^ set(layout)
+             if any((model.get(key) or layout.get(key))[side] is not None for side in CHECKS)}
+    if alone:
+        failures.append(f"{name}: {len(alone)} timed names are in one table only, first {sorted(alone)[0]}")
     for side, check in CHECKS.items():
         pairs = []
         for key in sorted(set(model) & set(layout)):
             value, other = model[key][side], layout[key][side]
             if (value is None) != (other is None):
-                failures.append(f"{name} {check}: {key} is timed on one side only")
+                if key in constants:
+                    lines.append(f"  {key} {check}: held by case analysis in the model session, not compared")
+                else:
+                    failures.append(f"{name} {check}: {key} is timed on one side only")
                 continue
             if value is None:
                 continue
@@ -81,6 +95,11 @@ def compare(name, corner, model, layout, first, second, tolerance, listed):
         for pair in optimistic:
             failures.append(f"{name} {check}: {pair[0]} {pair[2] - pair[3]:+.2f} ps optimistic "
                             f"with {pair[3]:.2f} ps in the layout")
+        false_misses = [pair for pair in pairs if pair[2] < 0 <= pair[3]]
+        if false_misses:
+            notes.append(f"{name} {check}: {len(false_misses)} negative in the model that pass in the {second}, "
+                         f"worst {min(pair[2] for pair in false_misses):.2f} ps at "
+                         f"{min(false_misses, key=lambda pair: pair[2])[0]}")
         if any(pair[4][3] for pair in pairs) and corner in ESTIMATED_CORNERS:
             notes.append(f"{name} {check}: paths at the SRAMs rest on their typical view and are estimates")
     return lines, failures, notes
@@ -91,6 +110,10 @@ def main():
     parser.add_argument("--ports", action="append", default=[], metavar="LEVEL:MODE:CORNER=FOLDER")
     parser.add_argument("--boundary", action="append", default=[], metavar="MODE:CORNER=FOLDER")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--exception", action="append", default=[], metavar="LEVEL:PORT",
+                        help="a port bounded by a timing exception alone")
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT",
+                        help="a port that case analysis may hold on one side only")
     parser.add_argument("--listed", type=int, default=LISTED)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -130,7 +153,10 @@ def main():
         except Unreadable as error:
             failures.append(f"{name}: {error}")
             continue
-        found, failed, noted = compare(name, corner, model, layout, "model", "layout", args.tolerance, args.listed)
+        level = name.split(" ")[0]
+        exceptions = [entry.split(":", 1)[1] for entry in args.exception if entry.split(":", 1)[0] == level]
+        found, failed, noted = compare(name, corner, model, layout, "model", "layout", args.tolerance, args.listed,
+                                       exceptions, args.constant)
         lines += found
         failures += failed
         notes += noted

@@ -183,6 +183,11 @@ check-sessions: $(CHECK_RESULTS)
 SDC_TOLERANCE = 5
 EXACT_TOLERANCE = 0.1
 MODEL_TOLERANCE = 5
+# The top's resets reach only synchronizers under a max-delay bound, which a
+# Liberty model cannot hold, so their model arcs are listed, not compared.
+MODEL_EXCEPTIONS = $(foreach port,$(SYNTH_RESETS),$(TOP):$(port))
+# In shift mode the level's sessions hold the scan enable at the scan flops,
+# so its port is timed there and held in the model's session.
 SDC_ARGUMENTS = $(foreach level,$(LEVELS),$(foreach combination,$(COMBINATIONS),\
   --session $(level):$(call mode,$(combination)):$(call corner,$(combination))=$(WORK_DIR)/$(level)/$(combination),$(call signoff_report,$(level),$(combination))))
 MODEL_ARGUMENTS = $(foreach level,$(LEVELS),$(foreach combination,$(COMBINATIONS),\
@@ -195,6 +200,7 @@ views-check:
 	python3 scripts/views/compare_sdc.py --tolerance $(SDC_TOLERANCE) --exact $(EXACT_TOLERANCE) \
 	  --report $(VIEW_DIR)/check_sdc.txt $(SDC_ARGUMENTS) || status=1; \
 	python3 scripts/views/compare_models.py --tolerance $(MODEL_TOLERANCE) --report $(VIEW_DIR)/check_models.txt \
+	  $(foreach port,$(MODEL_EXCEPTIONS),--exception $(port)) --constant $(SCAN_ENABLE) \
 	  $(MODEL_ARGUMENTS) $(BOUNDARY_ARGUMENTS) || status=1; \
 	exit $$status
 
