@@ -24,7 +24,7 @@ corner = $(word 2,$(subst _, ,$(1)))
 mode = $(word 1,$(subst _, ,$(1)))
 COMBINATIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
-.PHONY: views views-check sessions check-sessions bad
+.PHONY: views views-check check-sessions bad
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -204,7 +204,6 @@ views-check:
 	  $(MODEL_ARGUMENTS) $(BOUNDARY_ARGUMENTS) || status=1; \
 	exit $$status
 
-sessions: $(STANDALONE_SDC)
 
 # BAD INPUTS
 # The tile's func constraints at the slow corner resolved with a clock
