@@ -81,12 +81,13 @@ check-early-top: top-place
 check-early: check-early-tile check-early-top
 
 # The whole run of the routed tile, every check in both modes at every corner.
+# Whole runs write their figures to runs/signoff.csv.
 tile-signoff: tile-gds
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE).full
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --record --out build/signoff/$(TILE).full
 
 # The whole run of the routed top. Its levels check reads the tile's whole run.
 top-signoff: top-gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP).full
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --record --out build/signoff/$(TOP).full
 
 # EQUIVALENCE AND SIMULATION CHECKS
 # Each level's synthesis and placed netlists against its RTL, the RTL in four
@@ -124,10 +125,11 @@ targets: tile-route top-route
 	$(CHECK_MAKE) scripts/targets/targets.mk targets
 
 # LAYOUT HASHES
-# runs/layout_hashes.txt holds the hashes of the netlists, DEF, views and GDS
-# that make signoff signed off, so make test and make signoff show that they
-# build the same layouts.
+# make signoff writes the hashes of the netlists, DEF, views and GDS that it
+# signed off to runs/layout_hashes.txt, so make test shows that it builds
+# the same layouts, and a later make signoff that its own are those.
 LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py
+HASH_SOURCE = the make signoff build of commit $(shell git rev-parse --short HEAD)
 .PHONY: layout-hashes check-layout-route check-layout-gds
 layout-hashes: tile-gds top-gds
 	$(LAYOUT_HASHES) --scope gds --write runs/layout_hashes.txt --source "$(HASH_SOURCE)"
@@ -143,6 +145,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
 	$(CHECK_MAKE) tb/latency.mk bad
+	$(MAKE) --no-print-directory views-bad
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
@@ -162,7 +165,7 @@ ci:
 # The whole sign-off of both levels from their GDS, with the project's own
 # checks beside it. The top's run reads the tile's whole run, so it starts
 # once that has ended, and the top's layout is built beside the tile's run.
-OWN_CHECKS = equiv xcheck latency scan-sim-tile scan-sim-top flat-timing targets check-layout-gds
+OWN_CHECKS = equiv xcheck latency scan-sim-tile scan-sim-top flat-timing targets layout-hashes
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 signoff:

@@ -15,6 +15,9 @@ close $copy
 # The views come from the routed level, so the port budgets count from its tree.
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/abstract_$::env(CORNERS).sdc
+# The database keeps the layout stages' timing aim, and the model would
+# take its factors into every arc. The views are the tables' alone.
+set_signoff_aim -off
 
 # VIEWS
 # One corner a session, so each view has its own corner's clock-to-output.

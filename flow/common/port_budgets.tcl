@@ -70,12 +70,29 @@ proc ::port_budgets::apply {args} {
   }
 }
 
+# INPUT HOLD MARGIN
+# An input keeps its reference register, which the timer picks when the SDC
+# is read, before the stage's repairs and its final wires, where sign-off
+# picks its own on the routed layout. The inputs' hold budgets (-min) are
+# lowered by INPUT_HOLD_MARGIN for the flow alone, to cover the difference.
+proc ::port_budgets::input_delay {args} {
+  if {"-min" in $args && "-reference_pin" in $args} {
+    set at [expr {[llength $args] - 2}]
+    lset args $at [expr {[lindex $args $at] - $::env(INPUT_HOLD_MARGIN)}]
+  }
+  uplevel 1 [list ::port_budgets::sdc_input_delay {*}$args]
+}
+
 # The SDC read with its output delays recorded. The numbers then follow the
 # wires, since each estimate and each SPEF read sets them again.
 proc ::port_budgets::read_constraints {} {
+  rename ::set_input_delay ::port_budgets::sdc_input_delay
+  rename ::port_budgets::input_delay ::set_input_delay
   trace add execution set_output_delay enter ::port_budgets::record
   uplevel #0 source flow/common/constraints.tcl
   trace remove execution set_output_delay enter ::port_budgets::record
+  rename ::set_input_delay ::port_budgets::input_delay
+  rename ::port_budgets::sdc_input_delay ::set_input_delay
   trace add execution estimate_parasitics leave ::port_budgets::apply
   trace add execution read_spef leave ::port_budgets::apply
   ::port_budgets::apply

@@ -41,6 +41,7 @@ export CTS_MAX_SLEW = 60
 # margins for the change from estimated to extracted wires.
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
+export INPUT_HOLD_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -123,6 +123,7 @@ export PORT_SKEW_ROUNDS = 6
 # margins for the change from estimated to extracted wires.
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
+export INPUT_HOLD_MARGIN = 10
 # Every SRAM input may take a few hold buffers, more than the repair's
 # default share of the cells.
 export HOLD_BUFFER_PERCENT = 50

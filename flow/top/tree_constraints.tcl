@@ -2,6 +2,12 @@
 # The port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
 
+# The wires are estimated before the SDC is read, so that the budgets'
+# reference register is picked on the tree as it is timed. Picked on a tree
+# without wires, it lay 19 ps from the mean on the routed top.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
 # OUTPUT BUDGETS
 # The SDC's output delays against a reference pin become plain numbers
 # (flow/common/port_budgets.tcl).
