@@ -51,10 +51,10 @@ route: tile-route top-route
 # The sources, bench, coverage and mutants of both levels, each level's
 # constraints and taps on its placed layout, and the slack, routing and
 # placement of each routed level. The goals join the routed run, since they
-# take the outline from the layout and the round from the bench. An item
-# listed in signoff/pending leaves a run open, which passes here.
+# take the outline from the layout, and at the top the round from the bench.
+# An item listed in signoff/pending leaves a run open, which passes here.
 DESIGN_CHECKS = lock,design,bench,coverage,mutants
-ROUTED_CHECKS = slack,routing,placement,bench,goals
+ROUTED_CHECKS = slack,routing,placement,goals
 
 check-design-tile:
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only $(DESIGN_CHECKS) --out build/signoff/$(TILE).design
@@ -66,7 +66,7 @@ check-routed-tile: tile-route
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff/$(TILE).routed
 
 check-routed-top: top-route
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff/$(TOP).routed
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(ROUTED_CHECKS),bench --out build/signoff/$(TOP).routed
 
 check-routed: check-routed-tile check-routed-top
 
