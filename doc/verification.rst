@@ -113,6 +113,15 @@ Every check of the bench was seen to fail on a bad input: a flipped kept bit,
 a wrong NUM_TILES, a wrong overflow flag, an extra kept word and a missing
 ``tlast``.
 
+Every kept box is also judged against the latency table of the interface
+document, with A = 12 and L = 106 written into the bench rather than taken
+from the RTL's package. The bench finds each box's list by its tag and
+requires it at exactly t + 12 + rank x 106, and each run prints how many
+boxes it checked. Over the twelve runs on the RTL that is 2,286 boxes, and
+sign-off's gatesim runs the same check on the netlists of both levels.
+``make -f tb/latency.mk bad`` runs the full list with the table moved by one
+cycle in A and then in L, and passes only if both runs fail.
+
 Tile unit testbench
 -------------------
 

@@ -60,13 +60,42 @@ Tile
      - 0
      - 6,348
      - ``tile_03_first_record.rst``
+   * - tile 4, flow timing as sign-off's
+     - routed, slack
+     - +27.9
+     - 0
+     - +6.6
+     - not read
+     - 0
+     - 
+     - ``top_06_flow_timing.rst``
+   * - tile 5, input hold margin 20 ps
+     - routed, slack
+     - +29.5
+     - 0
+     - +5.2
+     - not read
+     - 0
+     - 
+     - ``top_06_flow_timing.rst``
+   * - tile 6, reference on estimated wires
+     - whole sign-off (closing run)
+     - +30.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,267
+     - ``signoff_01_closing_run.rst``
 
 Top
 ---
 
-The top's flow times its port budgets from a reference register whose clock
-it derates at both ends, so its own slack reads 40 to 150 ps below
-sign-off's on the same layout. The sign-off columns are those of the
+Up to top 6 the flow's timer added crosstalk factors of its own and read
+the output budgets from the other edge of their reference register, so its
+slack read 40 to 150 ps below sign-off's on the same layout. From top 7 on
+it reads as sign-off does, within about 5 ps on the worst endpoints
+(``top_06_flow_timing.rst``). The sign-off columns are those of the
 ``slack`` check on the routed layout, at the slow corner for setup and the
 worst corner for hold. Overflow is global routing's, and router DRC the
 detailed router's own count. The flow's own slacks of the top 5 runs were
@@ -187,3 +216,62 @@ not read.
      - 0
      - 0
      - ``top_04_scan_entry_and_clock_station.rst``
+   * - top 5f (station out of global placement, port skew in the flow)
+     - routed, slack and clocks
+     - -53.4, -69.1
+     - 
+     - +48.0, +9.7
+     - not read
+     - 0
+     - ``top_05_clock_pins.rst``
+   * - top 6 (output budgets as numbers)
+     - routed, slack
+     - -72.8, -21.6
+     - -2,185.7
+     - +38.9, +9.4
+     - not read
+     - 0
+     - ``top_06_flow_timing.rst``
+   * - top 7 (timer without crosstalk factors, 15 ps setup margin)
+     - routed, slack and clocks
+     - +20.1, +4.1
+     - 0
+     - +20.3, +5.1
+     - not read
+     - 0
+     - ``top_06_flow_timing.rst``
+   * - top 8 (7 with the station of 5f)
+     - routed, slack fails
+     - +13.8, +8.2
+     - 0
+     - +13.9, -3.4 (an input's hold at SS)
+     - not read
+     - 0
+     - ``signoff_01_closing_run.rst``
+   * - top 9 (8, input hold margin 20 ps)
+     - routed, slack and clocks
+     - +18.9, -3.2
+     - 
+     - +20.1, +1.2
+     - not read
+     - 0
+     - ``signoff_01_closing_run.rst``
+   * - top 10 (9, reference picked on estimated wires, margin 10 ps)
+     - whole sign-off (closing run)
+     - +18.6, +7.9
+     - 0
+     - +18.7, +7.9
+     - 0
+     - 0
+     - ``signoff_01_closing_run.rst``
+
+Hosts and threads
+-----------------
+
+Synthesis and every layout stage run at 8 threads whatever ``THREADS``
+asks (``FLOW_THREADS`` in ``tools/tools.mk``), and each stage names its
+corners, so one commit gives one layout here whichever make goal builds it
+(``flow_01_one_layout_per_commit.rst``). Every figure in these tables was
+made on this machine. ``make test`` compares the layouts that it builds
+with ``layout_hashes.txt``, which the closing run wrote, so a host that
+builds other layouts fails CI rather than passing with other figures.
