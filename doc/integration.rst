@@ -6,9 +6,10 @@ in ASAP7. It holds seven copies of the hard macro ``nms_tile`` in two rows,
 with the spine between them, and every port of the chip's interface is on
 the top. Ports, registers, resets and the latency table are defined in the
 interface document. Unless a row says otherwise, the figures here are
-those of the routed layout of top 5b and its whole sign-off run
-(``runs/top_04_scan_entry_and_clock_station.rst``), and of the tile's whole
-run recorded there.
+those of the closing run, ``make signoff`` at commit ``5bdb0a7``, and its
+whole sign-off runs of both levels (``runs/signoff_01_closing_run.rst``).
+The pin figures were read from the routed DEF of top 5b, and the pins have
+not moved since.
 
 Pins
 ----
@@ -74,7 +75,10 @@ Clocks
 ------
 
 Both clocks enter on the north edge, ``pclk`` at x = 218.220 um and ``clk``
-at x = 218.316 um, and run down the channel to the tree roots in the spine.
+at x = 218.316 um. Each pin drives one BUFx12f in a clock station of 16 rows
+at the north end of that channel, right under the pins, which drives the
+channel's wire down to the tree roots in the spine. At the slow corner the
+ports read 18.9 ps of slew.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +92,17 @@ at x = 218.316 um, and run down the channel to the tree roots in the spine.
      - 833 ps
      - 5 ns
      - 25 ps, 8 ps
-     - 540 ps
+     - 552 ps
    * - ``pclk``
      - 10 ns
      - 5 ns
      - 300 ps, 8 ps
-     - 148 ps
+     - 140 ps
 
 The two clocks are asynchronous. Every path between them, and from each
 reset pin, is bounded to 833 ps with no hold check, and the SoC's
 constraints must keep both clocks asynchronous. The arrivals are those of
-sign-off's ``clocks`` check (port skew 14.9 ps on ``clk``), and the SoC's
+sign-off's ``clocks`` check (port skew 12.8 ps on ``clk``), and the SoC's
 clock tree must balance its own registers at the macro's pins against
 them.
 
@@ -178,19 +182,19 @@ limits of the two levels). Measured:
      - 1.49% (10.4 mV)
      - 1.04% (7.3 mV)
      - register file pins in the spine
-     - top 5b
+     - closing run
    * - tile
-     - 0.18% (1.3 mV)
-     - 0.24% (1.7 mV)
-     - cells near (46, 77) um in the tile
-     - tile whole run
+     - 0.17% (1.2 mV)
+     - 0.19% (1.3 mV)
+     - clock buffers near (87, 14) um in the tile
+     - closing run
 
 Inside a tile the two add, so the block's worst static drop is at most
-1.73%. That leaves 0.27% (1.9 mV) of a 2% chip budget for the SoC's own
+1.68%. That leaves 0.32% (2.3 mV) of a 2% chip budget for the SoC's own
 drop to the bumps, which none of these figures contains. At its full budget
 the block would leave the SoC nothing. Dynamic drop was not analysed. Both figures rest on
 the SRAM power below and are estimates, as is the power of the workload,
-260 mW (top 5b) with each tile at 22.4 mW.
+258 mW with each tile at 22.2 mW.
 
 Port budgets
 ------------
@@ -261,8 +265,8 @@ Scan
 ----
 
 Scan uses ``SDFHx1`` flops, inserted and stitched in layout. The top has
-five chains, and none of them inverts (``make scan-sim-top``, top 5a, and
-the same on top 5b):
+five chains, and none of them inverts (``make scan-sim-top`` in the
+closing run):
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +300,7 @@ list's ``tlast`` beat was accepted (interface document, Latency table).
 Two kept words are therefore never closer than 106 ``clk`` cycles, within a
 list or across lists. Under the reset kept limit of 256 the last box leaves
 27,042 cycles after the ``tlast`` beat (sign-off's ``bench_full_list_cycles``
-of top 5b and of the run that added the table check), and the last box of a
+in the closing run), and the last box of a
 full list of 448 leaves after 47,394 cycles by the table.
 
 SRAM models
@@ -327,25 +331,14 @@ into ``build/views/``, and the top's latency table as
 Open items
 ----------
 
-* The clock slew on the clock pins' wire (``signoff/pending``). The port
-  driver takes ``clk`` and ``pclk`` 90 um down the north channel to the
-  first cell of each tree, which reads 72.7 ps at the ``pclk`` pin, 78.9 ps
-  at the ``pclk`` tree's first buffer and 63.6 ps at the ``clk`` tree's first
-  cell at the slow corner, over the flow's 60 ps, so ``make targets`` fails
-  (top 5b). The clock station of top 5c to 5e closed it but failed
-  sign-off's port skew, and was not kept.
-* The layout depends on the make goal, and layouts built on another host
-  differ from ours (CI failed ``slack`` by 12 ps on one). The figures here
-  hold for layouts built with ``make top-route`` or ``make top-gds`` on this
-  machine.
 * Drop and power are estimates, because of the SRAM models above.
 * Mutant survivors at the top change nothing at the ports, and two
   ``reset_active`` faults show only from a random power-up state.
 * The loader is placed freely rather than at the spine's west end, where its
   wires overflowed global routing.
-* The flow's own timing of the top reads 40 to 150 ps below sign-off's,
-  because it derates the port budgets' reference clock at both ends.
-* Sign-off found nothing to judge in ``frozen``, ``antenna``, ``faults`` and
-  ``record`` at the top.
-* The pin figures were read from the routed DEF of top 5b. The top's LEF
-  abstract from ``make views`` was not compared with them.
+* The handed-over SPEF is the flow's own extraction, which reads long paths
+  inside the tile up to about 12 ps slower than sign-off's (``doc/views.rst``).
+* Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``.
+* The top's LEF abstract from ``make views`` was not compared pin by pin
+  with the pin figures here.
+* Every figure was made on one machine.
