@@ -35,7 +35,7 @@ build folder, then ``make views views-check``
    * - whole sign-off of ``nms_tile``
      - SIGNOFF PASS, 27 checks, setup +35.0 ps, hold +6.8 ps
    * - whole sign-off of ``ponderosa_nms``
-     - TOP_RESULT
+     - SIGNOFF PASS, 30 checks, setup +18.7 ps, hold +7.9 ps
    * - equivalence of both levels' synthesized and placed netlists
      - pass
    * - four-state reset simulation
@@ -49,14 +49,19 @@ build folder, then ``make views views-check``
    * - targets that sign-off does not measure
      - pass at both levels
    * - hand-off views against the layouts and the whole runs
-     - VIEWS_RESULT
+     - constraints pass, within 5 ps of sign-off; models fail on one port
+       (``apb_paddr[8]`` hold, 5.3 ps optimistic)
 
-CI (``.ci/run``) passed on the landing's parent commit in a clean clone with
-an empty ``HOME``, in 25 minutes, with layouts byte-equal to the closing
-run's.
+CI (``.ci/run``) passed on commit ``3a5e386`` in a clean clone with an
+empty ``HOME``, in 25 minutes, with layouts byte-equal to the closing run's.
 
 What stays listed
 -----------------
+
+* The top's Liberty model reads the hold of ``apb_paddr[8]`` 5.3 ps
+  optimistic at the slow corner against the routed top, so ``make
+  views-check`` fails. The path has 331 ps of hold slack; the cause was not
+  found.
 
 * Static drop, power and every path through an SRAM are estimates, because
   the SRAM macros have typical timing views only, a fixed power figure and

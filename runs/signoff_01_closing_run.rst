@@ -211,3 +211,30 @@ environment, beside the top's whole run, and passed in 24 min 47 s:
    LAYOUT HASHES PASS: 30 of 30 files equal to runs/layout_hashes.txt
    PASS  goals        4 of 4 items passed, 0 s
 
+Views
+-----
+
+``make views views-check`` then ran in the same clone (8 minutes) and
+failed on one port of the top's Liberty model, which stays listed:
+
+.. code-block:: text
+
+   views-check sdc: PASS, 12 sessions, tolerance 5 ps against sign-off and 0.1 ps between handed-over and committed constraints
+   boundary func slow setup: 1470 compared, worst 57.51 ps (model) and 58.78 ps (flat), largest gap -1.37 ps at g_tile[3].u_tile/max_score[12], 0 over 5 ps, 0 of them optimistic
+   nms_tile func slow hold: 210 compared, worst 70.81 ps (model) and 72.72 ps (layout), largest gap -6.71 ps at kept_start, 1 over 5 ps, 0 of them optimistic
+   ponderosa_nms func slow hold: 251 compared, worst 35.70 ps (model) and 36.23 ps (layout), largest gap -22.16 ps at apb_prdata[7], 10 over 5 ps, 1 of them optimistic
+   FAIL ponderosa_nms func slow hold: apb_paddr[8] +5.26 ps optimistic with 331.49 ps in the layout
+   FAIL ponderosa_nms func typical hold: apb_paddr[8] +5.72 ps optimistic with 223.76 ps in the layout
+   views-check models: FAIL, 6 boundary and 12 port comparisons, tolerance 5 ps
+
+With the layout stages' timing aim off in the abstract, the tile's models
+now agree with flat timing within 1.4 ps across the boundary, where the
+views of top 5b were up to 114 ps pessimistic (``doc/views.rst``).
+
+A new user's run
+----------------
+
+The closing run is the README's own sequence in a fresh clone: ``make
+signoff``, then ``make views views-check``. The figures of ``README.md``
+and of ``doc/release_1.0.rst`` were copied from its output, so they match
+it. Not run: ``make checks-bad`` on these layouts.

@@ -56,8 +56,8 @@ Closed:
   testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with one
   change since, the scan entry flops (specification, RTL freeze).
 - `nms_tile` and `ponderosa_nms`: whole sign-off passes in both modes at
-  every corner from a clean checkout (closing run), and `signoff/pending` is
-  empty.
+  every corner from a clean checkout (closing run), and `signoff/pending`
+  lists no sign-off item.
 - The clock pins' slew: a clock station (rows at the north end of the clock
   channel with a buffer under each pin) takes every tree pin under 60 ps,
   and the flow holds the port registers to their mean arrival
@@ -71,9 +71,15 @@ Closed:
   four-state reset simulation, scan shift through every chain, flat timing
   across the hierarchy, the latency table, the targets above.
 - Hand-off views from the signed-off layouts, with stand-alone constraints
-  and their checks (`make views`, `make views-check`, `doc/views.rst`).
+  that give sign-off's worst slack within 5 ps at every mode and corner, and
+  the tile's models within 1.4 ps of flat timing across its boundary
+  (`make views`, `make views-check`, `doc/views.rst`).
 
 Open and listed:
+- `make views-check` fails on one port of the top's Liberty model: it reads
+  the hold of `apb_paddr[8]` 5.3 ps better than the routed top at the slow
+  corner, over the check's 5 ps, on a path with 331 ps of hold slack. The
+  cause was not found (`signoff/pending`, `doc/views.rst`).
 - Static drop, power and every path through an SRAM are estimates: the SRAM
   macros count with the specification's fixed power, their timing views are
   typical only, and they have no layout, so their cells in the GDS are
