@@ -326,7 +326,9 @@ Deliverables
 ``make views`` writes, for each level, the GDS, the LEF abstract, a Liberty
 view for each corner, the routed netlist, the SPEF and the SDC of each mode
 into ``build/views/``, and the top's latency table as
-``build/views/ponderosa_nms/latency_table.csv``.
+``build/views/ponderosa_nms/latency_table.csv``. The SDCs there are
+stand-alone, one for each mode and corner, and ``doc/views.rst`` gives the
+views and their checks.
 
 Open items
 ----------
@@ -341,4 +343,7 @@ Open items
 * Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``.
 * The top's LEF abstract from ``make views`` was not compared pin by pin
   with the pin figures here.
+* The top's Liberty model reads the hold of ``apb_paddr[8]`` 5.3 ps
+  optimistic at the slow corner, on a path with 331 ps of slack, so ``make
+  views-check`` fails (``doc/views.rst``).
 * Every figure was made on one machine.
