@@ -80,7 +80,7 @@ endef
 $(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_INPUTS),floorplan))
 $(eval $(call stage,2_2_pdn,$(RESULTS_DIR)/2_1_floorplan.odb,pdn))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS_DIR)/2_2_pdn.odb,scan_swap))
-$(eval $(call stage,3_1_global_place,$(RESULTS_DIR)/2_3_scan_swap.odb,global_place))
+$(eval $(call stage,3_1_global_place,$(RESULTS_DIR)/2_3_scan_swap.odb $(PLACE_INPUTS),global_place))
 $(eval $(call stage,3_2_scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb,scan_stitch))
 $(eval $(call stage,3_3_place,$(RESULTS_DIR)/3_2_scan_stitch.odb,place))
 

@@ -127,7 +127,16 @@ export INPUT_HOLD_MARGIN = 10
 # Every SRAM input may take a few hold buffers, more than the repair's
 # default share of the cells.
 export HOLD_BUFFER_PERCENT = 50
-TREE_INPUTS = flow/top/clock_tree.tcl
+# Scripts that the stages source besides their own.
+PLACE_INPUTS = flow/top/handshake.tcl
+TREE_INPUTS = flow/top/clock_tree.tcl flow/top/handshake.tcl flow/top/port_buffers.tcl
+# Each timed port meets one kept buffer within this many um of its pin
+# (flow/top/port_buffers.tcl). The north pins' buffers stand in the clock
+# station, up to its height (4.3 um) and half its width below the pin.
+export PORT_BUFFER_REACH = 8
+export PORT_BUFFER = BUFx3_ASAP7_75t_R
+# Ports whose pins have no rows beside them (the south outer channel).
+export PORT_BUFFER_EXEMPT = scan_en scan_in* scan_out*
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -185,6 +185,14 @@ foreach clock {clk pclk} entry [lrange $station_rows 0 1] {
     [expr {double([lindex $best 1]) / $dbu}] [expr {double([$row_box yMin]) / $dbu}]]
 }
 
+
+# PORT BUFFERS
+# After the station's clock buffers, which take the sites under their pins.
+source flow/top/port_buffers.tcl
+keep_port_buffers
+detailed_placement
+check_port_buffers placement
+
 estimate_parasitics -placement
 report_clock_balance $::env(REPORTS_DIR)/4_cts_balance_tree.txt
 
@@ -200,6 +208,7 @@ repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::en
 
 detailed_placement
 check_placement -verbose
+check_port_buffers cts
 
 # REPORTS
 estimate_parasitics -placement

@@ -158,8 +158,9 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROU
 # clk and pclk enter on the north edge in the channel nearest mid-width. The
 # plan's port driver, a BUFx4, cannot drive the channel's 90 um down to the
 # spine within the tree's slew, so a few rows at the channel's north end hold
-# one buffer for each clock pin, and nothing else: an exclusive region keeps
-# every other cell out, and the clock tree stage adds the two buffers to its
+# one buffer for each clock pin and the port buffers of the north inputs
+# (flow/top/port_buffers.tcl), and nothing else: an exclusive region keeps
+# every other cell out, and the clock tree stage adds those buffers to its
 # group. The channel's obstructions stop a row short of the station, so that
 # the power grid reaches the rail on its lower edge. A hard placement
 # blockage did not keep global placement out.

@@ -2,6 +2,7 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 source flow/common/libraries.tcl
 source flow/top/tree_constraints.tcl
 source flow/top/clock_tree.tcl
+source flow/top/port_buffers.tcl
 
 # LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_ROUTING_LAYER) \
@@ -70,6 +71,7 @@ report_clock_balance $::env(REPORTS_DIR)/5_1_balance.txt
 
 # PORT SKEW
 check_port_skew
+check_port_buffers global_route
 
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 write_def $::env(RESULTS_DIR)/5_1_global_route.def
