@@ -12,8 +12,9 @@ export SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 export VIEWS_DIR = build/$(DESIGN_NAME)/views
 export PNR_HOOK
 
-# The layout picture and the abstract are no inputs of any stage.
-FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl,$(wildcard flow/common/*.tcl)) \
+# The layout picture and the abstract are no inputs of any stage; the
+# extraction is an input of the finish stage alone.
+FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/extract.tcl,$(wildcard flow/common/*.tcl)) \
   flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOK)
 
 # CONTENT KEYS
@@ -91,7 +92,7 @@ TREE_FILES = flow/$(LEVEL)/tree_constraints.tcl $(TREE_INPUTS)
 $(eval $(call stage,4_1_cts,$(RESULTS_DIR)/3_3_place.odb $(TREE_FILES),cts))
 $(eval $(call stage,5_1_global_route,$(RESULTS_DIR)/4_1_cts.odb $(TREE_FILES),global_route))
 $(eval $(call stage,5_2_route,$(RESULTS_DIR)/5_1_global_route.odb $(TREE_FILES),route))
-$(eval $(call stage,6_final,$(RESULTS_DIR)/5_2_route.odb $(TREE_FILES),finish))
+$(eval $(call stage,6_final,$(RESULTS_DIR)/5_2_route.odb $(TREE_FILES) flow/common/extract.tcl,finish))
 
 # STREAM
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(call keyed,6_gds,$(STREAM_SCRIPT) $(STREAM_INPUTS) \

@@ -36,8 +36,10 @@ write_verilog $::env(RESULTS_DIR)/6_final.v
 
 # TIMING ON EXTRACTED WIRES
 # ASAP7 has one set of extraction rules, and every corner reads the result.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_final.spef
+# OpenROAD extracts them from the DEF as sign-off does (flow/common/extract.tcl).
+exec env EXTRACT_DEF=$::env(RESULTS_DIR)/6_final.def EXTRACT_SPEF=$::env(RESULTS_DIR)/6_final.spef \
+  openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl \
+  > $::env(LOG_DIR)/6_final_extract.log 2>@1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
