@@ -65,7 +65,9 @@ proc chain_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      # Repair may put any buffer or inverter on a scan net, the clock
+      # inverters (CKINVDC) as well.
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[chain_loads $output]

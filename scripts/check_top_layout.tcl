@@ -381,7 +381,9 @@ proc chain_loads {net} {
       lappend found [list entry $inst]
     } elseif {$master eq $::env(TILE_NAME) && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
       lappend found [list tile $inst $chain]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      # Repair may put any buffer or inverter on a scan net, the clock
+      # inverters (CKINVDC) as well.
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[chain_loads $output]
