@@ -21,6 +21,23 @@ foreach block $blocks {
 }
 
 # ANNOTATION
+# Objects named exactly so: the name is looked up as written and with each
+# bracket escaped that is not yet, since a bracket is a wildcard. Reports
+# escape an instance's brackets and get_full_name does not, so names are
+# compared without backslashes.
+proc exact_objects {command name} {
+  regsub -all {\\?([][])} $name {\\\1} escaped
+  set found {}
+  foreach pattern [lsort -unique [list $name $escaped]] {
+    foreach object [$command -quiet $pattern] {
+      if {[string map {\\ {}} [get_full_name $object]] eq [string map {\\ {}} $name] && $object ni $found} {
+        lappend found $object
+      }
+    }
+  }
+  return $found
+}
+
 # A SPEF leaves out nets without loads, so only a driver that has loads
 # counts as missing. The search stops at the first 20 of these, as a block
 # without parasitics lists all its drivers.
@@ -45,15 +62,27 @@ foreach line $lines {
     dict incr listed $section
     if {$section eq "unannotated" && [llength $loaded] < 20} {
       incr checked
+      # A driver is a cell's output pin or an input port.
       set wires 0
-      foreach vertex [[get_pins $name] vertices] {
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} {
-          if {[[$edges next] role] eq "wire"} {
-            incr wires
+      set pins [exact_objects get_pins $name]
+      set ports [exact_objects get_ports $name]
+      if {[llength $pins] == 1} {
+        foreach vertex [$pins vertices] {
+          set edges [$vertex out_edge_iterator]
+          while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} {
+              incr wires
+            }
           }
+          $edges finish
         }
-        $edges finish
+      } elseif {[llength $ports] == 1} {
+        # The port's net has the port's name; without one it reaches nothing.
+        foreach net [exact_objects get_nets $name] {
+          incr wires [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        }
+      } else {
+        error "annotation: the unannotated driver $name is neither one pin nor one port"
       }
       if {$wires > 0} {
         lappend loaded $name

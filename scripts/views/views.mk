@@ -195,6 +195,15 @@ MODEL_ARGUMENTS = $(foreach level,$(LEVELS),$(foreach combination,$(COMBINATIONS
 BOUNDARY_ARGUMENTS = $(foreach combination,$(COMBINATIONS),\
   --boundary $(call mode,$(combination)):$(call corner,$(combination))=$(WORK_DIR)/boundary/$(combination))
 
+# Each level's LEF against its routed DEF: outline, and every pin's
+# direction, use, layers and rectangles.
+LEF_ARGUMENTS = $(foreach level,$(LEVELS),--level $(level)=$(VIEW_DIR)/$(level)/$(level).lef,$(call results,$(level))/6_final.def)
+
+# Each level's handed-over SPEF against the parasitics of sign-off's whole
+# run at every corner.
+SPEF_ARGUMENTS = $(foreach level,$(LEVELS),--level $(level)=$(VIEW_DIR)/$(level)/$(level).spef,$(subst $(eval) ,$(comma),$(foreach corner,SS TT FF,$(SIGNOFF_RUNS)/$(level).full/parasitics/$(corner).spef)))
+comma = ,
+
 views-check:
 	@$(MAKE) --no-print-directory -f scripts/views/views.mk -k -j $(THREADS) check-sessions; status=$$?; \
 	python3 scripts/views/compare_sdc.py --tolerance $(SDC_TOLERANCE) --exact $(EXACT_TOLERANCE) \
@@ -202,6 +211,8 @@ views-check:
 	python3 scripts/views/compare_models.py --tolerance $(MODEL_TOLERANCE) --report $(VIEW_DIR)/check_models.txt \
 	  $(foreach port,$(MODEL_EXCEPTIONS),--exception $(port)) --constant $(SCAN_ENABLE) \
 	  $(MODEL_ARGUMENTS) $(BOUNDARY_ARGUMENTS) || status=1; \
+	python3 scripts/views/compare_lef.py --report $(VIEW_DIR)/check_lef.txt $(LEF_ARGUMENTS) || status=1; \
+	python3 scripts/views/compare_spef.py --report $(VIEW_DIR)/check_spef.txt $(SPEF_ARGUMENTS) || status=1; \
 	exit $$status
 
 
@@ -260,4 +271,26 @@ bad: $(BAD_SESSION)/handed/slacks.tsv $(WORK_DIR)/$(TILE)/func_slow/committed/sl
 	  echo "views bad input, fast model at the slow corner: PASS, the check fails it as optimistic"; \
 	else \
 	  echo "views bad input, fast model at the slow corner: FAIL, the check failed otherwise"; exit 1; \
+	fi
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"RECT +([\d.]+) ", lambda m: f"RECT {float(m.group(1)) + 0.01:.3f} ", text, count=1), end="")' \
+	  $(VIEW_DIR)/$(TOP)/$(TOP).lef > $(BAD_DIR)/shifted_pin.lef
+	@if python3 scripts/views/compare_lef.py --report $(BAD_DIR)/shifted_pin.txt \
+	  --level $(TOP)=$(BAD_DIR)/shifted_pin.lef,$(call results,$(TOP))/6_final.def > $(BAD_DIR)/shifted_pin.log; then \
+	  echo "views bad input, one pin shape shifted by 10 nm in the LEF: FAIL, the check passed it"; exit 1; \
+	elif grep -q "^FAIL .*is in the LEF only" $(BAD_DIR)/shifted_pin.txt; then \
+	  echo "views bad input, one pin shape shifted by 10 nm in the LEF: PASS, the check fails it"; \
+	else \
+	  echo "views bad input, one pin shape shifted by 10 nm in the LEF: FAIL, the check failed otherwise"; exit 1; \
+	fi
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"^(\*D_NET \S+ )([\d.e-]+)", lambda m: m.group(1) + str(float(m.group(2)) * 1.01), text, count=1, flags=re.M), end="")' \
+	  $(VIEW_DIR)/$(TILE)/$(TILE).spef > $(BAD_DIR)/scaled_net.spef
+	@if python3 scripts/views/compare_spef.py --report $(BAD_DIR)/scaled_net.txt \
+	  --level $(TILE)=$(BAD_DIR)/scaled_net.spef,$(SIGNOFF_RUNS)/$(TILE).full/parasitics/SS.spef > $(BAD_DIR)/scaled_net.log; then \
+	  echo "views bad input, one net's capacitance 1% high in the SPEF: FAIL, the check passed it"; exit 1; \
+	elif grep -q "^FAIL .*sign-off's" $(BAD_DIR)/scaled_net.txt; then \
+	  echo "views bad input, one net's capacitance 1% high in the SPEF: PASS, the check fails it"; \
+	else \
+	  echo "views bad input, one net's capacitance 1% high in the SPEF: FAIL, the check failed otherwise"; exit 1; \
 	fi
