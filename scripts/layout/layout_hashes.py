@@ -26,10 +26,17 @@ def level_files(level, scope):
 
 
 def digest(path):
+    # OpenROAD writes the time of extraction into a SPEF's *DATE line, which
+    # is left out of its hash; every other line counts.
     hasher = hashlib.sha256()
     with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            hasher.update(block)
+        if path.suffix == ".spef":
+            for line in source:
+                if not line.startswith(b"*DATE "):
+                    hasher.update(line)
+        else:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                hasher.update(block)
     return hasher.hexdigest()
 
 
