@@ -163,10 +163,12 @@ if {$station eq ""} {
 # TOP CELLS
 # Standard cells stay in the spine, or in the empty south slot of an odd
 # tile count, never in a channel, but for the clock station. It holds one
-# buffer for each clock pin, driven by the pin alone, with end caps and
-# fillers.
+# buffer for each clock pin, driven by the pin alone, the buffers of the
+# north signal pins (flow/top/port_buffers.tcl) and the buffers and
+# inverters that repair put on their nets, with end caps and fillers.
 set outside 0
 set station_buffers {}
+set station_others {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -192,11 +194,55 @@ foreach inst [$block getInsts] {
         continue
       }
     }
-    fail "[$inst getName] ($master) in the clock station is not a clock pin's buffer, end cap or filler"
+    lappend station_others $inst
     continue
   }
   incr outside
 }
+# A buffer or inverter in the station belongs to a north signal pin when one
+# of its nets reaches that pin, or reaches another such cell in the station.
+proc signal_port_net {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ni {clk pclk} && [$bterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+set on_port {}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $station_others {
+    if {[dict exists $on_port [$inst getName]]
+        || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set reached [signal_port_net $net]
+      foreach other [$net getITerms] {
+        if {[dict exists $on_port [[$other getInst] getName]]} {
+          set reached 1
+        }
+      }
+      if {$reached} {
+        dict set on_port [$inst getName] 1
+        set changed 1
+        break
+      }
+    }
+  }
+}
+foreach inst $station_others {
+  if {![dict exists $on_port [$inst getName]]} {
+    fail "[$inst getName] ([[$inst getMaster] getName]) in the clock station is not a clock pin's buffer, a north pin's buffer, an end cap or a filler"
+  }
+}
+puts "check: the clock station holds [dict size $on_port] cells of north signal pins"
 if {$outside > 0} {
   fail "$outside cells lie outside the spine"
 }
