@@ -15,17 +15,17 @@ nms_tile,timed_endpoints,28524
 nms_tile,wire_length_um,164229
 ponderosa_nms,bench_full_list_cycles,27042
 ponderosa_nms,bench_round_cycles,106
-ponderosa_nms,cell_area_um2,3237.65
+ponderosa_nms,cell_area_um2,3226.07
 ponderosa_nms,core_area_um2,94645.7
 ponderosa_nms,die_area_um2,95120.8
 ponderosa_nms,excepted_endpoints,276
 ponderosa_nms,exceptions,14
-ponderosa_nms,hold_slack_ns,0.00789
+ponderosa_nms,hold_slack_ns,0.00638
 ponderosa_nms,max_delays_ns,0.833
 ponderosa_nms,period_ns,0.833
-ponderosa_nms,power_mw,257.822
+ponderosa_nms,power_mw,257.99
 ponderosa_nms,round_turnaround_cycles,6
-ponderosa_nms,setup_slack_ns,0.01869
-ponderosa_nms,synth_cells,11442
+ponderosa_nms,setup_slack_ns,0.017657
+ponderosa_nms,synth_cells,11464
 ponderosa_nms,timed_endpoints,18590
-ponderosa_nms,wire_length_um,273663
+ponderosa_nms,wire_length_um,273656
