@@ -7,9 +7,10 @@ plan and reported only faults that they could show. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=NAME``)
 and sign-off checks by their names in ``signoff help checks``. The status
-column gives the result of the runs named in ``runs/``, where "closing run"
-is ``make signoff`` at commit ``5bdb0a7``
-(``runs/signoff_01_closing_run.rst``).
+column gives the result of the runs named in ``runs/``, where "release run"
+is ``make signoff`` of release 1.0 (the tile's whole run at commit
+``ffe101c``, the top's at ``527c33a``, same layouts;
+``runs/signoff_02_release_1_0.rst``).
 
 First round
 -----------
@@ -55,7 +56,7 @@ First round
        buffers in SLVT, with ``tlast`` and ``tready`` side by side, 103 ps.
      - ``test=workload`` (the next ``tlast`` offered during a running list);
        ``slack`` on the port-to-port path at SS
-     - passes (closing run)
+     - passes (release run)
    * - R4
      - The turnaround reserve was outside the round budget, so spending it
        made L = 121 or 122 and the full list 31,110 cycles.
@@ -94,7 +95,7 @@ First round
        ``set_max_delay`` of 833 ps both ways.
      - ``crossings`` and ``constrained``; ``test=apb`` (status read across
        list ends)
-     - passes (closing run)
+     - passes (release run)
    * - R8
      - The halves swapped before the ``tlast`` beat's own write landed, so a
        stale slot from two lists back streamed and could be kept.
@@ -142,14 +143,14 @@ First round
      - minor
      - Each budget names its mode. In ``shift`` every port has 2 ns.
      - ``sdc`` in ``shift``
-     - passes (closing run)
+     - passes (release run)
    * - R15
      - The IR-drop split had no margin at the top.
      - minor
      - 0.4% in the tile and 1.6% at the top, with a top grid designed for
        margin.
      - ``ir`` at both levels
-     - passes (tile 0.19%, top 1.49% after a stronger grid, closing run)
+     - passes (tile 0.19%, top 1.49% after a stronger grid, release run)
    * - R16
      - The spine is tight: four macros take 50.2 um of a 60 um column.
      - minor, not shown to fail

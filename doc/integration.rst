@@ -6,10 +6,11 @@ in ASAP7. It holds seven copies of the hard macro ``nms_tile`` in two rows,
 with the spine between them, and every port of the chip's interface is on
 the top. Ports, registers, resets and the latency table are defined in the
 interface document. Unless a row says otherwise, the figures here are
-those of the closing run, ``make signoff`` at commit ``5bdb0a7``, and its
-whole sign-off runs of both levels (``runs/signoff_01_closing_run.rst``).
-The pin figures were read from the routed DEF of top 5b, and the pins have
-not moved since.
+those of the release run, ``make signoff`` at commit ``527c33a`` (the
+tile's whole run at ``ffe101c``, with the same layouts), and its whole
+sign-off runs of both levels (``runs/signoff_02_release_1_0.rst``).
+The pin figures were read from the routed DEF of top 5b; the PINS section
+of the release build's DEF is the same, line for line.
 
 Pins
 ----
@@ -56,6 +57,15 @@ the SoC's signal routes must not cross the macro on them.
      - whole die
      - 5 um for each net
 
+Every signal pin but the scan pins meets one buffer of its own within 8 um
+of the pin (``flow/top/port_buffers.tcl``): an input drives that buffer
+alone (a ``BUFx3`` of RVT or SLVT, 0.4 to 0.6 fF in the Liberty models), and
+that buffer alone drives an output. The north pins' buffers stand in the
+clock station, whose rows are the only ones at that end of the channel. The
+scan pins sit in the south outer channel, which has no rows, so their first
+and last cells stand on the spine about 90 um away; their pins carry that
+wire, and the models read those ports 2 to 3 ps off (pessimistic).
+
 The box pins face the spine, so that the stream reaches the loader and the
 output registers over the shortest wire. ``s_axis_tlast`` and
 ``s_axis_tready`` are side by side because the path between them is
@@ -78,7 +88,7 @@ Both clocks enter on the north edge, ``pclk`` at x = 218.220 um and ``clk``
 at x = 218.316 um. Each pin drives one BUFx12f in a clock station of 16 rows
 at the north end of that channel, right under the pins, which drives the
 channel's wire down to the tree roots in the spine. At the slow corner the
-ports read 18.9 ps of slew.
+ports read 19.0 ps of slew.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +102,17 @@ ports read 18.9 ps of slew.
      - 833 ps
      - 5 ns
      - 25 ps, 8 ps
-     - 552 ps
+     - 528 ps
    * - ``pclk``
      - 10 ns
      - 5 ns
      - 300 ps, 8 ps
-     - 140 ps
+     - 111 ps
 
 The two clocks are asynchronous. Every path between them, and from each
 reset pin, is bounded to 833 ps with no hold check, and the SoC's
 constraints must keep both clocks asynchronous. The arrivals are those of
-sign-off's ``clocks`` check (port skew 12.8 ps on ``clk``), and the SoC's
+sign-off's ``clocks`` check (port skew 13.0 ps on ``clk``), and the SoC's
 clock tree must balance its own registers at the macro's pins against
 them.
 
@@ -182,12 +192,12 @@ limits of the two levels). Measured:
      - 1.49% (10.4 mV)
      - 1.04% (7.3 mV)
      - register file pins in the spine
-     - closing run
+     - release run
    * - tile
      - 0.17% (1.2 mV)
      - 0.19% (1.3 mV)
      - clock buffers near (87, 14) um in the tile
-     - closing run
+     - release run
 
 Inside a tile the two add, so the block's worst static drop is at most
 1.68%. That leaves 0.32% (2.3 mV) of a 2% chip budget for the SoC's own
@@ -266,7 +276,7 @@ Scan
 
 Scan uses ``SDFHx1`` flops, inserted and stitched in layout. The top has
 five chains, and none of them inverts (``make scan-sim-top`` in the
-closing run):
+release run):
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +310,7 @@ list's ``tlast`` beat was accepted (interface document, Latency table).
 Two kept words are therefore never closer than 106 ``clk`` cycles, within a
 list or across lists. Under the reset kept limit of 256 the last box leaves
 27,042 cycles after the ``tlast`` beat (sign-off's ``bench_full_list_cycles``
-in the closing run), and the last box of a
+in the release run), and the last box of a
 full list of 448 leaves after 47,394 cycles by the table.
 
 SRAM models
@@ -327,8 +337,10 @@ Deliverables
 view for each corner, the routed netlist, the SPEF and the SDC of each mode
 into ``build/views/``, and the top's latency table as
 ``build/views/ponderosa_nms/latency_table.csv``. The SDCs there are
-stand-alone, one for each mode and corner, and ``doc/views.rst`` gives the
-views and their checks.
+stand-alone, one for each mode and corner, the SPEF is the one that
+sign-off extracts, and ``doc/views.rst`` gives the views and their checks:
+the constraints give sign-off's worst slack, no model gap is optimistic, and
+each LEF agrees with its routed DEF pin by pin.
 
 Open items
 ----------
@@ -338,12 +350,12 @@ Open items
   ``reset_active`` faults show only from a random power-up state.
 * The loader is placed freely rather than at the spine's west end, where its
   wires overflowed global routing.
-* The handed-over SPEF is the flow's own extraction, which reads long paths
-  inside the tile up to about 12 ps slower than sign-off's (``doc/views.rst``).
 * Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``.
-* The top's LEF abstract from ``make views`` was not compared pin by pin
-  with the pin figures here.
-* The top's Liberty model reads the hold of ``apb_paddr[8]`` 5.3 ps
-  optimistic at the slow corner, on a path with 331 ps of slack, so ``make
-  views-check`` fails (``doc/views.rst``).
+* The top's Liberty model reads the ``pclk`` ports' hold 8 to 16 ps short
+  of the routed top, and two APB outputs' setup up to 11 ps short. This is
+  pessimistic, on paths with 40 ps of hold slack or more, and its cause was
+  not found (``doc/views.rst``).
+* The models' power was not compared with the layouts.
+* The scan pins meet their first and last cells about 90 um inside the
+  macro (Pins).
 * Every figure was made on one machine.

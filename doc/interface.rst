@@ -192,21 +192,21 @@ The table is shown by these checks:
 
 * sign-off's ``bench`` check of ``ponderosa_nms``, items ``run/test=NAME``
   for the 12 runs (workload, basic, full, edge, overflow, limit, geometry,
-  apb, reset_core, reset_apb, reset_both, reset_sweep). In the closing run
-  (``make signoff`` at commit ``5bdb0a7``) they checked 2,286 kept boxes on
+  apb, reset_core, reset_apb, reset_both, reset_sweep). In the release run
+  (``make signoff``, ``runs/signoff_02_release_1_0.rst``) they checked 2,286 kept boxes on
   the RTL, none off the table.
 * sign-off's ``gatesim`` check of ``ponderosa_nms``, items
   ``synth/test=NAME`` and ``final/test=NAME``, which repeat every run on the
   synthesized and the routed top netlist (the tiles as RTL) from three
-  random starts and from all ones. In the closing run they checked 9,144
+  random starts and from all ones. In the release run they checked 9,144
   kept boxes on each netlist, none off the table.
 * sign-off's ``gatesim`` check of ``nms_tile``, with the same items, which
   repeat every run with each of the seven tiles replaced by the tile's
-  synthesized and routed netlist. In the closing run they checked 9,144
+  synthesized and routed netlist. In the release run they checked 9,144
   kept boxes on each netlist, none off the table.
 * the figures ``bench_round_cycles`` (L) and ``bench_full_list_cycles``
   (A + 255 x L, rank 255 of the workload's full list), which the workload
-  run prints, 106 and 27,042 in the closing run, and sign-off's goal
+  run prints, 106 and 27,042 in the release run, and sign-off's goal
   ``round_turnaround_cycles``, which is ``bench_round_cycles`` less 100.
 * ``make -f tb/latency.mk latency``, the workload and full runs on the RTL in
   the four-state simulator, and ``make -f tb/latency.mk bad``, the full run

@@ -65,26 +65,43 @@ clock through the ICG cells behind it. Hold the scan flops' SE pins at 1
 instead of the port, as ``make views-check`` does, or every register behind
 a clock gate goes untimed.
 
-The handed-over SPEF is the flow's own extraction. Sign-off extracts the
-layout again in OpenROAD with the same rules file, and the two give slacks
-that differ by up to about 12 ps on long paths inside the tile, the flow's
-being the slower.
+The handed-over SPEF is the one that sign-off reads. The finish stage of
+each level extracts the routed DEF in OpenROAD with the kit's rules and the
+kit's via resistances (``flow/common/extract.tcl``), as sign-off does, and
+``make views-check`` finds every line after the header equal to the
+parasitics of sign-off's whole run at SS, TT and FF. ASAP7 has one set of
+extraction rules, so one SPEF serves every corner.
+
+Ports
+-----
+
+Every timed port of the top meets one buffer of its own within 8 um of its
+pin, which the flow keeps (``flow/top/port_buffers.tcl``): an input drives
+that buffer alone, and that buffer alone drives an output. The model's pin
+is then one cell's pin, with no wire behind it that the model would have to
+lump into the pin's capacitance. The scan ports are the exception: their
+pins sit in the south outer channel, which has no rows, so their first and
+last cells stand on the spine about 90 um away, and the model reads their
+paths 2 to 3 ps off (pessimistic). The tile's pins face the spine and the
+tile's port registers stand next to them.
 
 Checks
 ------
 
-``make views-check`` ran on the views of the closing run (``make views
-views-check`` after ``make signoff`` at commit ``5bdb0a7``,
-``runs/signoff_01_closing_run.rst``). It fails when a session or a report
+``make views-check`` ran on the views of the release run (``make views
+views-check`` after ``make signoff`` at commit ``527c33a``,
+``runs/signoff_02_release_1_0.rst``). It fails when a session or a report
 is missing, and ``make views-bad`` shows each comparison failing on a bad
 input (an arrival 20 ps late, a missing sign-off table, the tile's fast
-model timed at slow).
+model timed at slow, a LEF pin shape moved by 10 nm, one net's capacitance
+1% high in a SPEF).
 
 Stand-alone constraints against sign-off. Each level was timed in each mode
-at each corner on its routed netlist and SPEF, once with the committed and
-once with the handed-over constraints. The two differ by less than 0.1 ps on
-every endpoint, and the worst slack is within 5 ps of the whole run's in
-all 12 sessions (PASS):
+at each corner on its routed netlist and handed-over SPEF, once with the
+committed and once with the handed-over constraints. The two differ by at
+most 0.001 ps on every endpoint, and the worst slack equals the whole run's
+within 0.01 ps in all 12 sessions (PASS). Single endpoints of the top agree
+with sign-off within 1.05 ps, those of the tile exactly:
 
 .. list-table::
    :header-rows: 1
@@ -93,48 +110,64 @@ all 12 sessions (PASS):
      - setup here, sign-off (ps)
      - hold here, sign-off (ps)
    * - ``nms_tile`` slow
-     - +30.70, +34.99
-     - +12.72, +13.19
+     - +34.99, +34.99
+     - +13.19, +13.19
    * - ``nms_tile`` fast
-     - +248.32, +249.89
-     - +6.89, +6.78
+     - +249.89, +249.89
+     - +6.78, +6.78
    * - ``ponderosa_nms`` slow
-     - +18.61, +18.69
-     - +21.92, +21.94
+     - +17.66, +17.66
+     - +19.83, +19.83
    * - ``ponderosa_nms`` fast
-     - +55.06, +55.10
-     - +7.86, +7.89
-
-Single endpoints differ more, up to 11.5 ps inside the tile and 26 ps on
-one top endpoint, because sign-off extracts the layout again while these
-sessions read the handed-over SPEF. With sign-off's own SPEF the tile gave
-sign-off's slack on every endpoint within 0.001 ps.
+     - +53.97, +53.97
+     - +6.38, +6.38
 
 Liberty models against the layouts. The top was timed with the tile's
 models and flat with the tile's netlist and SPEF, on the 1,470 paths that
 cross a tile's boundary, at each corner. Each level's own model was timed in
 a wrapper against the routed level on the paths at its ports (210 at the
-tile, 251 at the top). Gaps are model less layout:
+tile, 251 at the top). Gaps are model less layout; a negative gap is
+pessimistic (PASS: none is optimistic over 5 ps):
 
 .. list-table::
    :header-rows: 1
 
    * - comparison
      - largest gap (ps)
-     - optimistic over 5 ps
+     - gaps over 5 ps
    * - tile boundary, every corner
-     - -1.4
+     - -1.43 (setup at ``max_score[4]``, slow)
      - none
    * - tile ports
-     - -6.7 (hold at ``kept_start``, slow)
-     - none
+     - -6.90 (hold at ``kept_start``, slow)
+     - ``kept_start`` hold at slow, pessimistic
    * - top ports
-     - -22.2 (hold at ``apb_prdata[7]``, slow)
-     - ``apb_paddr[8]`` hold, +5.3 ps at slow and +5.7 ps at typical
+     - -15.60 (hold at ``apb_prdata[14]``, slow)
+     - APB ports on ``pclk`` only, all pessimistic: hold of 8 to 12 ports
+       at each corner (up to 15.6 ps at slow, 10.7 at typical, 8.1 at
+       fast), setup of ``apb_prdata[0]`` and ``apb_prdata[1]`` (up to
+       11.2 ps)
 
-The check fails on ``apb_paddr[8]``, whose hold the top's model reads 5.3 ps
-better than the routed top at the slow corner. That input has 331 ps of hold
-slack in the layout, so no path is at risk, but the model is optimistic
-there and the cause was not found. It stays listed (``signoff/pending``).
+Causes of the gaps over 5 ps, as far as they were found
+(``runs/top_07_port_buffers_and_extraction.rst``):
+
+* Before the port buffers, the top's model read the hold of the APB inputs
+  up to 5.3 ps optimistic (``apb_paddr[8]``), because their first cells
+  stood 90 um from the pins and the model lumps that wire into the pin.
+  With a buffer at each pin no gap is optimistic.
+* The APB ports' remaining gaps are on ``pclk`` paths and pessimistic. The
+  model's earliest clock-to-output arc (``apb_prdata[14]``, slow, derates
+  removed) reads 361.5 ps where the routed top's earliest path reads
+  377.7 ps, shorter than any path that the model's own session reports.
+  laypnr warns, when it writes the model, that it leaves out path
+  exceptions with ``-through`` or ``-to`` and may be too tight; the top's
+  constraints bound the paths between its clocks so. The cause was not
+  found. These paths have 40 ps of hold slack or more.
+* The tile's ``kept_start`` hold: cause not looked into.
+
+LEF against the layout. Each level's LEF was compared with its routed DEF:
+the outline, and every pin's direction, use, layers and rectangles (218
+pins of the tile on M5, 278 of the top on M4 to M9, PASS).
+
 Paths that start or end at an SRAM rest on its typical view and are
 estimates. Power was not compared.

@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Each row is one run of a level's flow that we kept, with its figures at the
+Each row is one kept run of a level's flow, with its figures at the
 last stage it reached. Slacks are the flow's own, on extracted wires after
 detailed routing and on estimated wires before it, and the sign-off figures
 follow in the run's record where a sign-off run was made. Overflow is that
@@ -87,6 +87,15 @@ Tile
      - 0
      - 6,267
      - ``signoff_01_closing_run.rst``
+   * - tile 7, 6 with OpenROAD's extraction (layout unchanged)
+     - whole sign-off (release 1.0)
+     - +34.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,267
+     - ``top_07_port_buffers_and_extraction.rst``
 
 Top
 ---
@@ -264,6 +273,38 @@ not read.
      - 0
      - 0
      - ``signoff_01_closing_run.rst``
+   * - top 11a (10, kept buffers at the input pins, SLVT)
+     - routed, slack
+     - +16.9, +8.1
+     - 0
+     - +17.1, +7.7
+     - not read
+     - 0
+     - ``top_07_port_buffers_and_extraction.rst``
+   * - top 11b (11a, output pins too)
+     - routed, slack
+     - +16.5, -0.4 (an input's hold at SS, with the flow's 10 ps margin)
+     - 0
+     - +16.7, +7.8
+     - not read
+     - 0
+     - ``top_07_port_buffers_and_extraction.rst``
+   * - top 11c (11b, RVT port buffers)
+     - routed, slack
+     - +18.0, +7.6
+     - 0
+     - +18.1, +9.3
+     - not read
+     - 0
+     - ``top_07_port_buffers_and_extraction.rst``
+   * - top 12 (11c, OpenROAD's extraction, tile views anew)
+     - whole sign-off (release 1.0)
+     - +17.7, +6.4
+     - 0
+     - +17.7, +6.4
+     - 0
+     - 0
+     - ``signoff_02_release_1_0.rst``
 
 Hosts and threads
 -----------------
@@ -273,5 +314,5 @@ asks (``FLOW_THREADS`` in ``tools/tools.mk``), and each stage names its
 corners, so one commit gives one layout here whichever make goal builds it
 (``flow_01_one_layout_per_commit.rst``). Every figure in these tables was
 made on this machine. ``make test`` compares the layouts that it builds
-with ``layout_hashes.txt``, which the closing run wrote, so a host that
+with ``layout_hashes.txt``, which the release run wrote, so a host that
 builds other layouts fails CI rather than passing with other figures.
