@@ -149,6 +149,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
+	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top station-bad
 	@mkdir -p build/checks
 	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' runs/layout_hashes.txt > build/checks/layout_hashes_bad.txt
 	! $(LAYOUT_HASHES) --scope route --check build/checks/layout_hashes_bad.txt

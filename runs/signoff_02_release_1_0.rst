@@ -175,9 +175,13 @@ project's own checks failed its bad input:
 
 The last two are the layout-hash check on a list with one hash zeroed and
 the GDS check on the tile's GDS given as the top's, both expected to fail.
-The station rule of the top's layout check failed on a DEF with one logic
-cell moved into the station (commit ``527c33a``); that case is not part of
-``make checks-bad``.
+The station rule of the top's layout check came after this run; ``make
+checks-bad`` now also runs ``station-bad`` of ``scripts/targets/targets.mk``,
+which moves one logic cell of the final DEF into the station. On the release
+build it printed::
+
+   check failed: _12553_ (OR2x2_ASAP7_75t_R) in the clock station is not a clock pin's buffer, a north pin's buffer, an end cap or a filler
+   layout check bad input, a logic cell in the clock station: PASS, the check fails it
 
 Not run
 -------

@@ -16,7 +16,7 @@ LEVEL_DIR = $(CHECK_DIR)/$(DESIGN_NAME)
 RESULTS_DIR = $(RESULTS_ROOT)/$(DESIGN_NAME)/results
 TIMING_CORNERS = slow typical fast
 
-.PHONY: targets level bad
+.PHONY: targets level bad station-bad
 
 # LAYOUT
 # The final tile may fill up to 80% of its core. The top's layout check
@@ -111,3 +111,16 @@ bad:
 	  done; \
 	done; \
 	echo "targets bad limits: PASS, both levels fail the SLVT and clock slew limits"
+
+# The top's layout check on a copy of its final DEF with one logic cell
+# moved into the clock station, where only the clock pins' buffers, the
+# north pins' buffers and their nets' repair buffers may stand.
+station-bad: $(RESULTS_DIR)/6_final.def scripts/targets/station_bad.py $(LAYOUT_CHECK)
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/targets/station_bad.py $< $(CHECK_DIR)/bad/station.def
+	@CHECK_DEF=$(CHECK_DIR)/bad/station.def $(OPENROAD) $(LAYOUT_CHECK) > $(CHECK_DIR)/bad/station.log 2>&1; \
+	if grep "in the clock station is not" $(CHECK_DIR)/bad/station.log; then \
+	  echo "layout check bad input, a logic cell in the clock station: PASS, the check fails it"; \
+	else \
+	  echo "layout check bad input, a logic cell in the clock station: FAIL, the check did not fail it"; exit 1; \
+	fi
