@@ -183,6 +183,17 @@ build it printed::
    check failed: _12553_ (OR2x2_ASAP7_75t_R) in the clock station is not a clock pin's buffer, a north pin's buffer, an end cap or a filler
    layout check bad input, a logic cell in the clock station: PASS, the check fails it
 
+CI
+--
+
+``.ci/run`` in a clean clone of ``880d98c`` (records on top of ``527c33a``)
+with an empty environment passed in 22 minutes::
+
+   LAYOUT HASHES PASS: 30 of 30 files equal to runs/layout_hashes.txt
+
+That build ran at another time than the release run, so its SPEFs carry
+another ``*DATE`` line, which the hashes leave out.
+
 Not run
 -------
 
