@@ -2,9 +2,16 @@ THREADS = 8
 export THREADS
 
 include tools/tools.mk
+include flow/common/config.mk
 
 TILE = nms_tile
 TOP = ponderosa_nms
+
+# Sign-off reads the layouts of the floorplan's build folder, and the top's
+# supply bumps from the committed list of that floorplan.
+POWER_SOURCES = signoff/$(TOP)$(if $(filter $(DEFAULT_FLOORPLAN),$(FLOORPLAN)),,.$(FLOORPLAN)).power.toml
+TILE_SIGNOFF = $(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) -D build=$(BUILD)
+TOP_SIGNOFF = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) -D power=$(POWER_SOURCES)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: all synth floorplan place route test ci clean
@@ -57,37 +64,37 @@ DESIGN_CHECKS = lock,design,bench,coverage,mutants
 ROUTED_CHECKS = slack,routing,placement,goals
 
 check-design-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only $(DESIGN_CHECKS) --out build/signoff/$(TILE).design
+	$(TILE_SIGNOFF) --only $(DESIGN_CHECKS) --out $(BUILD)/signoff/$(TILE).design
 
 check-design-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(DESIGN_CHECKS) --out build/signoff/$(TOP).design
+	$(TOP_SIGNOFF) --only $(DESIGN_CHECKS) --out $(BUILD)/signoff/$(TOP).design
 
 check-routed-tile: tile-route
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only $(ROUTED_CHECKS) --out build/signoff/$(TILE).routed
+	$(TILE_SIGNOFF) --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/$(TILE).routed
 
 check-routed-top: top-route
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only $(ROUTED_CHECKS),bench --out build/signoff/$(TOP).routed
+	$(TOP_SIGNOFF) --only $(ROUTED_CHECKS),bench --out $(BUILD)/signoff/$(TOP).routed
 
 check-routed: check-routed-tile check-routed-top
 
 check-design: check-design-tile check-design-top
 
 check-early-tile: tile-place
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --early build/$(TILE)/results/3_3_place.def
+	$(TILE_SIGNOFF) --early $(BUILD)/$(TILE)/results/3_3_place.def
 
 check-early-top: top-place
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early build/$(TOP)/results/3_3_place.def
+	$(TOP_SIGNOFF) --early $(BUILD)/$(TOP)/results/3_3_place.def
 
 check-early: check-early-tile check-early-top
 
 # The whole run of the routed tile, every check in both modes at every corner.
 # Whole runs write their figures to runs/signoff.csv.
 tile-signoff: tile-gds
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --record --out build/signoff/$(TILE).full
+	$(TILE_SIGNOFF) --record --out $(BUILD)/signoff/$(TILE).full
 
 # The whole run of the routed top. Its levels check reads the tile's whole run.
 top-signoff: top-gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --record --out build/signoff/$(TOP).full
+	$(TOP_SIGNOFF) --record --out $(BUILD)/signoff/$(TOP).full
 
 # EQUIVALENCE AND SIMULATION CHECKS
 # Each level's synthesis and placed netlists against its RTL, the RTL in four
@@ -128,7 +135,7 @@ targets: tile-route top-route
 # make signoff writes the hashes of the netlists, DEF, views and GDS that it
 # signed off to runs/layout_hashes.txt, so make test shows that it builds
 # the same layouts, and a later make signoff that its own are those.
-LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py
+LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py --build $(BUILD)
 HASH_SOURCE = the make signoff build of commit $(shell git rev-parse --short HEAD)
 .PHONY: layout-hashes check-layout-route check-layout-gds
 layout-hashes: tile-gds top-gds
@@ -150,11 +157,11 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top station-bad
-	@mkdir -p build/checks
-	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' runs/layout_hashes.txt > build/checks/layout_hashes_bad.txt
-	! $(LAYOUT_HASHES) --scope route --check build/checks/layout_hashes_bad.txt
-	! python3 flow/top/check_gds.py --gds build/nms_tile/results/6_final.gds \
-	  --def build/ponderosa_nms/results/6_final.def --block nms_tile=build/nms_tile/results/6_final.gds
+	@mkdir -p $(BUILD)/checks
+	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' runs/layout_hashes.txt > $(BUILD)/checks/layout_hashes_bad.txt
+	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt
+	! python3 flow/top/check_gds.py --gds $(BUILD)/nms_tile/results/6_final.gds \
+	  --def $(BUILD)/ponderosa_nms/results/6_final.def --block nms_tile=$(BUILD)/nms_tile/results/6_final.gds
 
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
@@ -175,7 +182,7 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 top-signoff own-checks
 
 clean:
-	rm -rf build/$(TILE) build/$(TOP)
-	rm -rf $(foreach level,$(TILE) $(TOP),build/signoff/$(level).design build/signoff/$(level).early build/signoff/$(level).routed)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+	rm -rf $(foreach level,$(TILE) $(TOP),$(BUILD)/signoff/$(level).design $(BUILD)/signoff/$(level).early $(BUILD)/signoff/$(level).routed)
 
 include flow/handoff.mk

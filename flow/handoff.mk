@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, Liberty for each corner, routed netlist, parasitics
 # and stand-alone constraints of each mode and corner, gathered into
-# build/views/LEVEL, with the top's kept-box latency table. The check times
+# $(BUILD)/views/LEVEL, with the top's kept-box latency table. The check times
 # each routed level with the handed-over constraints against sign-off's whole
 # runs, and both Liberty models against their layouts.
 VIEWS_MAKE = $(MAKE) --no-print-directory -f scripts/views/views.mk

@@ -5,17 +5,18 @@ include tools/tools.mk
 include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
-export RESULTS_DIR = build/$(DESIGN_NAME)/results
-export REPORTS_DIR = build/$(DESIGN_NAME)/reports
-export LOG_DIR = build/$(DESIGN_NAME)/logs
+export RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
+export REPORTS_DIR = $(BUILD)/$(DESIGN_NAME)/reports
+export LOG_DIR = $(BUILD)/$(DESIGN_NAME)/logs
 export SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
-export VIEWS_DIR = build/$(DESIGN_NAME)/views
+export VIEWS_DIR = $(BUILD)/$(DESIGN_NAME)/views
 export PNR_HOOK
 
 # The layout picture and the abstract are no inputs of any stage; the
 # extraction is an input of the finish stage alone.
 FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/extract.tcl,$(wildcard flow/common/*.tcl)) \
-  flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOK)
+  flow/common/config.mk flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk \
+  $(wildcard flow/common/floorplan_$(FLOORPLAN).mk) tools/tools.mk $(PNR_HOOK)
 
 # CONTENT KEYS
 # A step is remade when the content of its inputs changes, not their dates,
@@ -24,8 +25,8 @@ FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow
 # inputs and its settings, and which is rewritten only when that text
 # changes. The outputs of the level's own steps stay prerequisites by date,
 # and a hardened block's views count by content.
-KEY_DIR = build/$(DESIGN_NAME)/keys
-OWN_OUTPUTS = build/$(DESIGN_NAME)/%
+KEY_DIR = $(BUILD)/$(DESIGN_NAME)/keys
+OWN_OUTPUTS = $(BUILD)/$(DESIGN_NAME)/%
 keyed = $(eval KEY_FILES_$(1) := $(sort $(filter-out $(OWN_OUTPUTS),$(2))))$(eval KEY_SETTINGS_$(1) := $(3))$(KEY_DIR)/$(1).key $(filter $(OWN_OUTPUTS),$(2))
 
 # Parallel goals of one level read the same keys, so each writes its own
@@ -58,17 +59,17 @@ abstract: $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corne
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(call keyed,1_synth,$(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_LIBS) \
-  flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk scripts/vt_share.py,threads=$(FLOW_THREADS))
+  flow/common/config.mk flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk tools/tools.mk scripts/vt_share.py,threads=$(FLOW_THREADS))
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=build/$(DESIGN_NAME)/synth SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(BUILD)/$(DESIGN_NAME)/synth SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_FILES="$(VERILOG_FILES)" SYNTH_VTS="$(ASAP7_VTS)" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_EXTRA_LIBS="$(SYNTH_EXTRA_LIBS)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -30 $(LOG_DIR)/1_synth.log; exit 1)
-	cp build/$(DESIGN_NAME)/synth/cells.txt $(REPORTS_DIR)/synth_cells.txt
-	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v \
+	cp $(BUILD)/$(DESIGN_NAME)/synth/cells.txt $(REPORTS_DIR)/synth_cells.txt
+	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(BUILD)/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v \
 	> $(REPORTS_DIR)/synth_vt.txt || (cat $(REPORTS_DIR)/synth_vt.txt; exit 1)
 	@cat $(REPORTS_DIR)/synth_vt.txt
-	cp build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v $@
+	cp $(BUILD)/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v $@
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
@@ -78,7 +79,7 @@ $(RESULTS_DIR)/$(1).odb: $(call keyed,$(1),$(2) flow/$(LEVEL)/$(3).tcl $(FLOW_CO
 	CORNERS="$(STAGE_CORNERS)" $(PNR) flow/$(LEVEL)/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_INPUTS),floorplan))
+$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_INPUTS),$(FLOORPLAN_SCRIPT)))
 $(eval $(call stage,2_2_pdn,$(RESULTS_DIR)/2_1_floorplan.odb,pdn))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS_DIR)/2_2_pdn.odb,scan_swap))
 $(eval $(call stage,3_1_global_place,$(RESULTS_DIR)/2_3_scan_swap.odb $(PLACE_INPUTS),global_place))
@@ -96,7 +97,7 @@ $(eval $(call stage,6_final,$(RESULTS_DIR)/5_2_route.odb $(TREE_FILES) flow/comm
 
 # STREAM
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(call keyed,6_gds,$(STREAM_SCRIPT) $(STREAM_INPUTS) \
-  flow/common/config.mk flow/$(LEVEL)/config.mk tools/tools.mk,threads=$(FLOW_THREADS))
+  flow/common/config.mk flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk tools/tools.mk,threads=$(FLOW_THREADS))
 	STREAM_DB=$(RESULTS_DIR)/6_final.odb STREAM_GDS=$@ $(PNR) $(STREAM_SCRIPT) > $(LOG_DIR)/6_gds.log 2>&1 \
 	|| (tail -30 $(LOG_DIR)/6_gds.log; exit 1)
 
@@ -112,7 +113,7 @@ $(REPORTS_DIR)/6_gds_check.txt: $(RESULTS_DIR)/6_final.gds $(call keyed,6_gds_ch
 endif
 
 # SLVT SHARE OF THE PLACED CELLS
-$(REPORTS_DIR)/3_place_vt.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_vt,scripts/vt_share.py flow/$(LEVEL)/config.mk,)
+$(REPORTS_DIR)/3_place_vt.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_vt,scripts/vt_share.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk,)
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(RESULTS_DIR)/3_3_place.def > $@.new \
 	|| (cat $@.new; exit 1)
 	mv $@.new $@
@@ -120,7 +121,7 @@ $(REPORTS_DIR)/3_place_vt.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place
 
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED LAYOUT
 $(REPORTS_DIR)/3_place_check.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_check,$(LAYOUT_CHECK) \
-  flow/common/config.mk flow/$(LEVEL)/config.mk,)
+  flow/common/config.mk flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk,)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def $(OPENROAD) $(LAYOUT_CHECK) > $@.new 2>&1 \
 	|| (grep -v INFO $@.new; exit 1)
 	mv $@.new $@
@@ -144,7 +145,7 @@ $(REPORTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb $(call keyed,6_final_pict
 .PHONY: sources
 sources: $(REPORTS_DIR)/power_sources.toml
 $(REPORTS_DIR)/power_sources.toml: $(RESULTS_DIR)/3_3_place.odb $(call keyed,power_sources,scripts/power_sources.py \
-  flow/$(LEVEL)/config.mk,)
+  flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk,)
 	python3 scripts/power_sources.py $(RESULTS_DIR)/3_3_place.def --layer $(TOP_SUPPLY_LAYER) \
 	--pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --net VDD $(BUMP_POWER_OFFSET) --net VSS $(BUMP_GROUND_OFFSET) \
 	> $@.new || (rm -f $@.new; exit 1)

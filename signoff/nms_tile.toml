@@ -1,10 +1,14 @@
 include = "signoff/nms_tile.limits.toml"
 design = "designs/nms_tile.json"
 
+# The build folder of the floorplan (make passes it).
+[vars]
+build = "build"
+
 [files]
-synth = "build/nms_tile/results/1_synth.v"
-def = "build/nms_tile/results/6_final.def"
-gds = "build/nms_tile/results/6_final.gds"
+synth = "$build/nms_tile/results/1_synth.v"
+def = "$build/nms_tile/results/6_final.def"
+gds = "$build/nms_tile/results/6_final.gds"
 
 [[mode]]
 name = "func"

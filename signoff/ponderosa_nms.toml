@@ -1,10 +1,16 @@
-include = ["signoff/ponderosa_nms.limits.toml", "signoff/ponderosa_nms.power.toml"]
+include = ["signoff/ponderosa_nms.limits.toml", "$power"]
 design = "designs/ponderosa_nms.json"
 
+# The build folder of the floorplan (make passes it), and at the top the
+# committed list of its supply bumps.
+[vars]
+build = "build"
+power = "signoff/ponderosa_nms.power.toml"
+
 [files]
-synth = "build/ponderosa_nms/results/1_synth.v"
-def = "build/ponderosa_nms/results/6_final.def"
-gds = "build/ponderosa_nms/results/6_final.gds"
+synth = "$build/ponderosa_nms/results/1_synth.v"
+def = "$build/ponderosa_nms/results/6_final.def"
+gds = "$build/ponderosa_nms/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +38,10 @@ reason = "scan flops replace the plain ones and the chains are stitched in layou
 # here once the tile's layout writes them.
 [[macro]]
 name = "nms_tile"
-lef = "build/nms_tile/views/nms_tile.lef"
-gds = "build/nms_tile/results/6_final.gds"
-lib = { slow = "build/nms_tile/views/nms_tile_slow.lib", typical = "build/nms_tile/views/nms_tile_typical.lib", fast = "build/nms_tile/views/nms_tile_fast.lib" }
+lef = "$build/nms_tile/views/nms_tile.lef"
+report = "$build/signoff/nms_tile.full/report.json"
+gds = "$build/nms_tile/results/6_final.gds"
+lib = { slow = "$build/nms_tile/views/nms_tile_slow.lib", typical = "$build/nms_tile/views/nms_tile_typical.lib", fast = "$build/nms_tile/views/nms_tile_fast.lib" }
 
 # STRUCTURE
 [[allow]]
@@ -98,8 +105,8 @@ reason = "list status snapshot, held while its request is high; pclk captures it
 
 # The bump list is written from the placed top; it must match a fresh one.
 [[rebuilt]]
-committed = "signoff/ponderosa_nms.power.toml"
-built = "build/ponderosa_nms/reports/power_sources.toml"
+committed = "$power"
+built = "$build/ponderosa_nms/reports/power_sources.toml"
 
 # The round is T + turnaround, with T = S + 63 + D = 100 cycles from the
 # specification's round schedule, so the bench's kept-box spacing gives the

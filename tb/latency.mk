@@ -4,7 +4,7 @@ export THREADS
 include tools/sim.mk
 include flow/common/config.mk
 
-CHECK_DIR = build/checks/latency
+CHECK_DIR = $(BUILD)/checks/latency
 BENCH = tb/nms_tb_pkg.sv tb/nms_tb.sv
 BENCH_TOP = nms_tb
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -8,6 +8,8 @@ export SDC_FILE = constraints/nms_tile.func.sdc
 export SYNTH_RESETS = rst_n
 
 # FLOORPLAN
+# The script of the floorplan stage.
+export FLOORPLAN_SCRIPT = floorplan
 export CORE_UTILIZATION = 70
 export NUM_TILES = $(shell sed -n 's/.*int NUM_TILES = \([0-9]*\);.*/\1/p' rtl/nms_pkg.sv)
 # The spine holds each column's four SRAM macros, of which the 28 um tall
@@ -57,3 +59,7 @@ export ABSTRACT_SOURCE = 6_final
 # STREAM
 export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# FLOORPLAN
+# The floorplan's own settings come last and override the ones above.
+include flow/tile/floorplan_$(FLOORPLAN).mk

@@ -30,20 +30,50 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # OUTLINE
-# The top's die is twice as wide as tall, with ceil(NUM_TILES / 2) columns
-# of tiles above and below the spine and a channel beside every column. With
-# tile width w, height h and area a, columns n, channel c and spine height s:
-# n w + (n + 1) c = 2 (2 h + s) and w h = a, so 4 h^2 + (2 s - (n + 1) c) h - n a = 0.
-set columns [expr {($::env(NUM_TILES) + 1) / 2}]
-set linear [expr {2.0 * $::env(SPINE_HEIGHT) - ($columns + 1) * $::env(TILE_CHANNEL)}]
-set height [expr {(-$linear + sqrt($linear * $linear + 16.0 * $columns * $core_area)) / 8.0}]
-set rows [expr {int(ceil($height / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# columns: the top's die is twice as wide as tall, with ceil(NUM_TILES / 2)
+# columns of tiles above and below the spine and a channel beside every
+# column. With tile width w, height h and area a, columns n, channel c and
+# spine height s: n w + (n + 1) c = 2 (2 h + s) and w h = a, so
+# 4 h^2 + (2 s - (n + 1) c) h - n a = 0.
+#
+# row: the top's die is twice as wide as tall, with the n tiles in one row
+# under a spine along the north edge, a channel c between tiles and at both
+# ends. Tiles repeat at a whole number k of the straps' pitch p, so the tile
+# is k p - c wide and its rows hold the core area. The die is then
+# W = (n - 1) k p + w + 2 c wide and W / 2 tall, and k is the smallest whose
+# spine W / 2 - h is at least SPINE_HEIGHT.
+set margin_x [expr {$::env(CORE_MARGIN_SITES) * $site_width}]
+set margin_y [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
+if {$::env(FLOORPLAN) eq "row"} {
+  set pitch $::env(PDN_STRAP_PITCH)
+  set channel $::env(TILE_CHANNEL)
+  set tiles $::env(NUM_TILES)
+  set k 1
+  while 1 {
+    set sites [expr {int(floor(($k * $pitch - $channel) / $site_width + 1e-6)) - 2 * $::env(CORE_MARGIN_SITES)}]
+    if {$sites > 0} {
+      set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+      set width [expr {$sites * $site_width + 2 * $margin_x}]
+      set die_top [expr {($tiles - 1) * $k * $pitch + $width + 2 * $channel}]
+      set spine [expr {$die_top / $::env(DIE_RATIO) - $rows * $row_height - 2 * $margin_y}]
+      if {$spine >= $::env(SPINE_HEIGHT)} {
+        break
+      }
+    }
+    incr k
+  }
+  puts [format "floorplan: row of %d tiles at %d straps' pitch (%.3f um), top die about %.1f x %.1f um, spine about %.1f um" \
+    $tiles $k [expr {$k * $pitch}] $die_top [expr {$die_top / $::env(DIE_RATIO)}] $spine]
+} else {
+  set columns [expr {($::env(NUM_TILES) + 1) / 2}]
+  set linear [expr {2.0 * $::env(SPINE_HEIGHT) - ($columns + 1) * $::env(TILE_CHANNEL)}]
+  set height [expr {(-$linear + sqrt($linear * $linear + 16.0 * $columns * $core_area)) / 8.0}]
+  set rows [expr {int(ceil($height / $row_height))}]
+  set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+}
 
 # DIE
 # The margin is a whole number of rows and sites, so rows and tracks stay in step with the die origin.
-set margin_x [expr {$::env(CORE_MARGIN_SITES) * $site_width}]
-set margin_y [expr {$::env(CORE_MARGIN_ROWS) * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

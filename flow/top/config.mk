@@ -8,14 +8,14 @@ export SYNTH_RESETS = rst_n presetn
 # The tile stays a black box with its timing view once one is built. The
 # macros' views come last in synthesis, because the first view sets the units.
 export SYNTH_BLACKBOXES = nms_tile
-TILE_VIEW = $(wildcard build/nms_tile/views/nms_tile_slow.lib)
+TILE_VIEW = $(wildcard $(BUILD)/nms_tile/views/nms_tile_slow.lib)
 export SYNTH_EXTRA_LIBS = $(TILE_VIEW) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # LAYOUT VIEWS
 # The layout needs the tile's abstract, which the tile flow writes.
-TILE_VIEWS = build/nms_tile/views
+TILE_VIEWS = $(BUILD)/nms_tile/views
 export TILE_NAME = nms_tile
 export GEOM_MACRO = fakeram7_128x64
 export SCORE_MACRO = fakeregfile_64x64
@@ -28,6 +28,8 @@ export SLOW_EXTRA_LIBS = $(TILE_VIEWS)/$(TILE_NAME)_slow.lib \
 FLOORPLAN_INPUTS = $(ADDITIONAL_LEFS) $(SLOW_EXTRA_LIBS) $(FAST_EXTRA_LIBS) flow/top/pins.tcl
 
 # FLOORPLAN
+# The script of the floorplan stage.
+export FLOORPLAN_SCRIPT = floorplan
 export TILE_CHANNEL_MAX = 10
 # The clock station's rows at the north end of the clock channel, and its
 # distance from the tiles on either side.
@@ -150,7 +152,7 @@ export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_A
 # STREAM
 # The tiles carry the layout of the tile's own run. The SRAM models have no
 # layout, so their cells stay empty.
-TILE_GDS = build/nms_tile/results/6_final.gds
+TILE_GDS = $(BUILD)/nms_tile/results/6_final.gds
 export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS)
 export STREAM_EMPTY_CELLS = $(GEOM_MACRO)|$(SCORE_MACRO)
@@ -161,3 +163,7 @@ GDS_CHECK = flow/top/check_gds.py
 # ABSTRACT
 # The hand-off views come from the routed top.
 export ABSTRACT_SOURCE = 6_final
+
+# FLOORPLAN
+# The floorplan's own settings come last and override the ones above.
+include flow/top/floorplan_$(FLOORPLAN).mk

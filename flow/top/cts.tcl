@@ -124,16 +124,17 @@ detailed_placement
 # Each clock pin drives one buffer in the station's top rows, right under the
 # pin, which drives the channel's wire down to the tree. Every register of
 # the clock moves by the same delay. The buffers join the station's group
-# and are fixed on free sites by hand.
+# and are fixed on free sites by hand. The row floorplan has no station: its
+# north pins lie on the spine, and the buffers take its two top rows.
 set station_rows {}
 foreach row [$block getRows] {
-  if {[string match *_station* [$row getName]]} {
+  if {[string match *_station* [$row getName]] || $::env(FLOORPLAN) eq "row"} {
     lappend station_rows [list $row [[$row getBBox] yMin]]
   }
 }
 set station_rows [lsort -decreasing -integer -index 1 $station_rows]
 set station_group [$block findGroup clock_station]
-if {$station_group eq "NULL"} {
+if {$station_group eq "NULL" && $::env(FLOORPLAN) ne "row"} {
   error "cts: the clock station has no group"
 }
 if {[llength $station_rows] < 2} {
@@ -178,7 +179,9 @@ foreach clock {clk pclk} entry [lrange $station_rows 0 1] {
   $inst setOrient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
   $inst setLocation [lindex $best 1] [$row_box yMin]
   $inst setPlacementStatus FIRM
-  $station_group addInst $inst
+  if {$station_group ne "NULL"} {
+    $station_group addInst $inst
+  }
   set_dont_touch $buffer
   set dbu [$block getDbUnitsPerMicron]
   puts [format "cts: %s drives %s at %.3f %.3f um" $clock [$inst getName] \

@@ -12,16 +12,17 @@
 # views-check). With a buffer at the pin the model's boundary is one cell's
 # pin, and an integrator's driver sees that pin alone.
 #
-# North pins lie above the clock station, the only rows in their channel, so
-# their buffers join the station's group; they are placed after the
-# station's clock buffers, which take the sites under their pins. Clock
-# ports have the station's buffers; nets already kept (the handshake's
-# s_axis_tlast and s_axis_tready) are left as they are. The buffers that
-# buffer_ports put at a pin stay as it sized them, and the ones added here
-# are PORT_BUFFER. The scan ports (PORT_BUFFER_EXEMPT) are left out: their
-# pins sit in the south outer channel, which has no rows, so their cells
-# stand on the spine 90 um away, and their model reads 2 to 3 ps off in
-# shift mode.
+# In the columns floorplan, north pins lie above the clock station, the
+# only rows in their channel, so their buffers join the station's group;
+# they are placed after the station's clock buffers, which take the sites
+# under their pins. In the row floorplan every pin lies at the spine's rows.
+# Clock ports have the station's buffers; nets already kept (the
+# handshake's s_axis_tlast and s_axis_tready) are left as they are. The
+# buffers that buffer_ports put at a pin stay as it sized them, and the ones
+# added here are PORT_BUFFER. The scan ports (PORT_BUFFER_EXEMPT) are left
+# out in the columns floorplan: their pins sit in the south outer channel,
+# which has no rows, so their cells stand on the spine 90 um away, and their
+# model reads 2 to 3 ps off in shift mode.
 
 proc port_buffer_location {bterm} {
   set box [$bterm getBBox]
@@ -82,10 +83,9 @@ proc keep_port_buffers {} {
   set block [ord::get_db_block]
   set group [$block findGroup clock_station]
   set region [$block findRegion clock_station]
-  if {$group eq "NULL" || $region eq "NULL"} {
+  if {($group eq "NULL" || $region eq "NULL") && $::env(FLOORPLAN) ne "row"} {
     error "port_buffers: the clock station has no group"
   }
-  set station [lindex [$region getBoundaries] 0]
   set kept 0
   set added 0
   set skipped 0
@@ -113,8 +113,11 @@ proc keep_port_buffers {} {
       error "port_buffers: [$bterm getName]'s net drives cells as well as the port"
     }
     set box [$bterm getBBox]
-    if {[$box xMin] >= [$station xMin] && [$box xMax] <= [$station xMax] && [$box yMin] >= [$station yMin]} {
-      $group addInst $inst
+    if {$region ne "NULL"} {
+      set station [lindex [$region getBoundaries] 0]
+      if {[$box xMin] >= [$station xMin] && [$box xMax] <= [$station xMax] && [$box yMin] >= [$station yMin]} {
+        $group addInst $inst
+      }
     }
     set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
     set_dont_touch [get_nets [string map {\\ {}} [[$bterm getNet] getName]]]

@@ -6,9 +6,9 @@ include tools/equiv.mk
 include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
-RESULTS_DIR = build/$(DESIGN_NAME)/results
-CHECK_DIR := $(shell mkdir -p build/checks/equiv && cd build/checks/equiv && pwd -P)/$(DESIGN_NAME)
-STAGES_DIR = $(realpath build/$(DESIGN_NAME)/synth/stages)
+RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
+CHECK_DIR := $(shell mkdir -p $(BUILD)/checks/equiv && cd $(BUILD)/checks/equiv && pwd -P)/$(DESIGN_NAME)
+STAGES_DIR = $(realpath $(BUILD)/$(DESIGN_NAME)/synth/stages)
 SCAN_OUTPUT = scan_out
 
 # Netlists to prove, by flow stage. Layout stages are written from their DEF.

@@ -6,8 +6,8 @@ include flow/common/config.mk
 include flow/top/config.mk
 
 # The results may come from a copy, while the flow rewrites its own.
-RESULTS_ROOT = build
-CHECK_DIR = build/checks/flat_timing
+RESULTS_ROOT = $(BUILD)
+CHECK_DIR = $(BUILD)/checks/flat_timing
 TILE_RESULTS = $(RESULTS_ROOT)/$(TILE_NAME)/results
 TOP_RESULTS = $(RESULTS_ROOT)/$(DESIGN_NAME)/results
 MODES = func shift

@@ -10,21 +10,21 @@ include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
 # The session takes the environment of the stages behind the tree.
-export RESULTS_DIR = build/$(DESIGN_NAME)/results
-export REPORTS_DIR = build/$(DESIGN_NAME)/reports
-export LOG_DIR = build/$(DESIGN_NAME)/logs
-export VIEWS_DIR = build/$(DESIGN_NAME)/views
+export RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
+export REPORTS_DIR = $(BUILD)/$(DESIGN_NAME)/reports
+export LOG_DIR = $(BUILD)/$(DESIGN_NAME)/logs
+export VIEWS_DIR = $(BUILD)/$(DESIGN_NAME)/views
 export PNR_HOOK
 export CORNERS = $(TREE_CORNERS)
 
 # A timing session changes no layout, so it runs at THREADS.
 TIMER = laypnr -exit -no_splash -threads $(THREADS)
 MODES = func shift
-SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME).full
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN_NAME).full
 # off: without the timer's own factors on data, to tell their share of a gap
 FLOW_AIM ?= on
 export FLOW_AIM
-CHECK_DIR ?= build/checks/flow_timing/$(DESIGN_NAME)$(if $(filter off,$(FLOW_AIM)),_aim_off)
+CHECK_DIR ?= $(BUILD)/checks/flow_timing/$(DESIGN_NAME)$(if $(filter off,$(FLOW_AIM)),_aim_off)
 INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef flow/$(LEVEL)/tree_constraints.tcl \
   scripts/flow_timing/endpoints.tcl
 

@@ -8,8 +8,8 @@ include flow/$(LEVEL)/config.mk
 endif
 
 # The results may come from a copy, while the flow rewrites its own.
-RESULTS_ROOT = build
-CHECK_DIR = build/checks/targets
+RESULTS_ROOT = $(BUILD)
+CHECK_DIR = $(BUILD)/checks/targets
 LEVELS = tile top
 VERDICT_DIR = $(CHECK_DIR)
 LEVEL_DIR = $(CHECK_DIR)/$(DESIGN_NAME)

@@ -10,9 +10,9 @@ TOP = $(DESIGN_NAME)
 LEVELS = $(TILE) $(TOP)
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
-VIEW_DIR = build/views
-WORK_DIR = build/checks/views
-SIGNOFF_RUNS = build/signoff
+VIEW_DIR = $(BUILD)/views
+WORK_DIR = $(BUILD)/checks/views
+SIGNOFF_RUNS = $(BUILD)/signoff
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(GEOM_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(SCORE_MACRO).lib
 SESSION_SCRIPTS = scripts/flat_timing/read_design.tcl flow/common/libraries.tcl scripts/views/paths.tcl
 # Paths that start or end at these macros rest on their typical view alone.
@@ -32,10 +32,10 @@ COMBINATIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(m
 # A level is read from its routed netlist and SPEF, the top with the tile's
 # Liberty at the session's corner. The tile's sessions read no views, since
 # a loaded tile view would take the place of the tile's netlist.
-results = build/$(1)/results
+results = $(BUILD)/$(1)/results
 level_inputs = $(call results,$(1))/6_final.v $(call results,$(1))/6_final.spef \
-  $(if $(filter $(TOP),$(1)),$(foreach corner,$(VIEW_CORNERS),build/$(TILE)/views/$(TILE)_$(corner).lib))
-level_libs = $(if $(filter $(TOP),$(1)),build/$(TILE)/views/$(TILE)_$(2).lib $(MACRO_LIBS))
+  $(if $(filter $(TOP),$(1)),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TILE)/views/$(TILE)_$(corner).lib))
+level_libs = $(if $(filter $(TOP),$(1)),$(BUILD)/$(TILE)/views/$(TILE)_$(2).lib $(MACRO_LIBS))
 define level_env
 CORNERS=$(2) SLOW_EXTRA_LIBS="$(call level_libs,$(1),slow)" TYPICAL_EXTRA_LIBS="$(call level_libs,$(1),typical)" \
 FAST_EXTRA_LIBS="$(call level_libs,$(1),fast)" TIMING_NETLISTS=$(call results,$(1))/6_final.v TIMING_TOP=$(1) \
@@ -53,7 +53,7 @@ ONE_THREAD_STA = sta -no_splash -exit -threads 1
 ONE_THREAD_PNR = laypnr -exit -no_splash -threads 1
 
 # A missing result of the flow or of sign-off fails the views.
-build/%.v build/%.spef build/%.lib build/%.lef build/%.gds build/%.tsv:
+$(BUILD)/%.v $(BUILD)/%.spef $(BUILD)/%.lib $(BUILD)/%.lef $(BUILD)/%.gds $(BUILD)/%.tsv:
 	@echo "views: FAIL, $@ is missing"
 	@exit 1
 
@@ -90,10 +90,10 @@ $(VIEW_DIR)/$(1)/$(1).v: $(call results,$(1))/6_final.v
 $(VIEW_DIR)/$(1)/$(1).spef: $(call results,$(1))/6_final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEW_DIR)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+$(VIEW_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEW_DIR)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+$(VIEW_DIR)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -150,7 +150,7 @@ $(WORK_DIR)/$(1)/$(2)/model/ports.tsv: $(VIEW_DIR)/$(1)/$(1).$(call mode,$(2)).$
 endef
 $(foreach level,$(LEVELS),$(foreach combination,$(COMBINATIONS),$(eval $(call check_rules,$(level),$(combination)))))
 
-$(WORK_DIR)/%/wrapper.v: build/%/results/6_final.v scripts/views/wrapper.py
+$(WORK_DIR)/%/wrapper.v: $(BUILD)/%/results/6_final.v scripts/views/wrapper.py
 	@mkdir -p $(@D)
 	python3 scripts/views/wrapper.py --netlist $< --module $* --out $@
 

@@ -4,7 +4,7 @@ export THREADS
 include tools/sim.mk
 include flow/common/config.mk
 
-CHECK_DIR = build/checks/xcheck
+CHECK_DIR = $(BUILD)/checks/xcheck
 BENCH = tb/reset_x/nms_reset_x_tb.sv
 BENCH_TOP = nms_reset_x_tb
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -6,8 +6,8 @@ include tools/sim.mk
 include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
-RESULTS_DIR = build/$(DESIGN_NAME)/results
-CHECK_DIR = build/checks/scan/$(DESIGN_NAME)
+RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
+CHECK_DIR = $(BUILD)/checks/scan/$(DESIGN_NAME)
 LAYOUT = $(RESULTS_DIR)/3_3_place.def
 BENCH = tb/scan/$(DESIGN_NAME)_scan_tb.sv
 BENCH_TOP = $(DESIGN_NAME)_scan_tb
@@ -19,7 +19,7 @@ CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_20
 # A tile on a chain counts with the chains of its own netlist, which the
 # simulation takes in place of its abstract, beside the SRAM models.
 ifneq ($(filter-out $(DESIGN_NAME),$(TILE_NAME)),)
-BLOCK_DIR = build/checks/scan/$(TILE_NAME)
+BLOCK_DIR = $(BUILD)/checks/scan/$(TILE_NAME)
 BLOCK_FILES = $(BLOCK_DIR)/sim.v $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/models.f)
 TRACE_BLOCKS = --block $(TILE_NAME)=$(BLOCK_DIR)/chains.json
 endif

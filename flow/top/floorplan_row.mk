@@ -1,0 +1,17 @@
+# ROW FLOORPLAN
+# One row of tiles along the south edge under a spine along the north edge
+# (flow/top/floorplan_row.tcl). The north pins lie on the spine's rows, so
+# there is no clock station, and every port, the scan ports included, meets
+# a buffer at its pin.
+include flow/common/floorplan_row.mk
+export FLOORPLAN_SCRIPT = floorplan_row
+FLOORPLAN_INPUTS = $(ADDITIONAL_LEFS) $(SLOW_EXTRA_LIBS) $(FAST_EXTRA_LIBS) flow/top/pins_row.tcl
+# The bank logic's strip between each bank's two macros.
+export ROW_BANK_STRIP = 20
+# The north pins' span, centred on the gap between the two banks nearest
+# mid-width.
+export NORTH_PIN_SPAN = 16
+# Units held at an end of the spine, as module:edge:width in um.
+export ROW_REGIONS =
+export PORT_BUFFER_EXEMPT =
+LAYOUT_CHECK = scripts/check_top_layout_row.tcl
