@@ -160,3 +160,15 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(call 
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	CORNERS=$* $(PNR) flow/common/abstract.tcl > $(LOG_DIR)/abstract_$*.log 2>&1 \
 	|| (tail -30 $(LOG_DIR)/abstract_$*.log; exit 1)
+
+# CANDIDATE FIGURES
+# A global-routed top's slack, clock-pin slew, port cells and static drop,
+# for choosing between floorplans (scripts/floorplan/candidate.tcl).
+.PHONY: candidate
+candidate: $(REPORTS_DIR)/5_1_candidate.txt
+$(REPORTS_DIR)/5_1_candidate.txt: $(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_DIR)/power_sources.toml \
+  scripts/floorplan/candidate.tcl
+	CANDIDATE_DB=$< CANDIDATE_SOURCES=$(REPORTS_DIR)/power_sources.toml CANDIDATE_DIR=$(REPORTS_DIR) \
+	CORNERS="slow fast" $(PNR) scripts/floorplan/candidate.tcl > $(LOG_DIR)/5_1_candidate.log 2>&1 \
+	|| (tail -30 $(LOG_DIR)/5_1_candidate.log; exit 1)
+	grep "^candidate\|drop" $(LOG_DIR)/5_1_candidate.log > $@

@@ -2,6 +2,7 @@ read_db $::env(RESULTS_DIR)/3_3_place.odb
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/top/clock_tree.tcl
+source flow/top/handshake.tcl
 
 set block [ord::get_db_block]
 
@@ -10,6 +11,9 @@ set block [ord::get_db_block]
 set gate [[[[$block findBTerm s_axis_tready] getNet] getFirstOutput] getInst]
 unset_dont_touch [get_nets tready_port]
 buffer_ports -inputs -outputs
+if {$::env(FLOORPLAN) eq "row"} {
+  claim_region_cells
+}
 detailed_placement
 
 # HANDSHAKE PATH
@@ -41,6 +45,9 @@ if {[llength $others]} {
   set location [lmap value [$input_buffer getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
   insert_buffer -buffer_cell $::env(TLAST_FANOUT_BUFFER) -load_pins $others -location $location \
     -buffer_name tlast_fanout -net_name tlast_fanout
+}
+if {$::env(FLOORPLAN) eq "row"} {
+  claim_region_cells
 }
 foreach iterm [$gate getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -193,8 +200,14 @@ foreach clock {clk pclk} entry [lrange $station_rows 0 1] {
 # After the station's clock buffers, which take the sites under their pins.
 source flow/top/port_buffers.tcl
 keep_port_buffers
+if {$::env(FLOORPLAN) eq "row"} {
+  claim_region_cells
+}
 detailed_placement
 check_port_buffers placement
+if {$::env(FLOORPLAN) eq "row"} {
+  fix_port_buffers
+}
 
 estimate_parasitics -placement
 report_clock_balance $::env(REPORTS_DIR)/4_cts_balance_tree.txt

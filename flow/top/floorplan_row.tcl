@@ -261,6 +261,7 @@ foreach entry $::env(ROW_REGIONS) {
     set box [list [expr {$die_width - $span}] $spine_bottom $die_width $die_height]
   }
   set region [odb::dbRegion_create $block region_$module]
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region region_$module]
   set count 0
@@ -275,6 +276,15 @@ foreach entry $::env(ROW_REGIONS) {
 
 # PINS
 source flow/top/pins_row.tcl
+
+# NORTH PIN ROOM
+# The rows under the north pins are kept mostly free in global placement, so
+# that the tree stage finds sites at the pins for the clock and port
+# buffers. Without it, clk's buffer stood 9 um from its pin. Global
+# placement removes the blockage with the macros' pin bands.
+set room [odb::dbBlockage_create $block [expr {$best - $north_half}] \
+  [expr {$die_height - $::env(NORTH_PIN_ROWS) * $row_height}] [expr {$best + $north_half}] $die_height]
+$room setMaxDensity $::env(PIN_BAND_DENSITY)
 
 # TAPS
 tapcell -distance $::env(TAP_DISTANCE) \

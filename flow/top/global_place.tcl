@@ -60,6 +60,9 @@ set pin [$output getBBox]
 set core [$block getCoreArea]
 $copy setLocation [$core xMin] [expr {([$pin yMin] + [$pin yMax]) / 2}]
 $copy setPlacementStatus PLACED
+if {$::env(FLOORPLAN) eq "row"} {
+  claim_region_cells
+}
 set_dont_touch [get_nets tready_port]
 puts "global_place: tready_gate copies [$gate getName] ([[$gate getMaster] getName]) next to s_axis_tready"
 

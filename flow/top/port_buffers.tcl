@@ -125,6 +125,22 @@ proc keep_port_buffers {} {
   puts "port_buffers: $kept port buffers kept where they stood, $added added at their pins, $skipped ports already kept"
 }
 
+# Fixes each port's own cell where legalization put it. In the row floorplan
+# with 47.5 um of spine, the legalization after the tree's repairs moved 11
+# stream and kept-box port buffers 8 to 14 um from their pins. Release 1.0's
+# layouts were built without this step.
+proc fix_port_buffers {} {
+  set fixed 0
+  foreach bterm [timed_ports] {
+    set inst [port_cell $bterm]
+    if {$inst ne ""} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "port_buffers: $fixed port cells fixed in place"
+}
+
 # Every timed port meets one cell of its own within PORT_BUFFER_REACH of its pin.
 proc check_port_buffers {stage} {
   set failed 0
