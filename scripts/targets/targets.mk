@@ -16,7 +16,7 @@ LEVEL_DIR = $(CHECK_DIR)/$(DESIGN_NAME)
 RESULTS_DIR = $(RESULTS_ROOT)/$(DESIGN_NAME)/results
 TIMING_CORNERS = slow typical fast
 
-.PHONY: targets level bad station-bad
+.PHONY: targets level bad station-bad row-bad
 
 # LAYOUT
 # The final tile may fill up to 80% of its core. The top's layout check
@@ -30,7 +30,7 @@ $(LEVEL_DIR)/utilization.txt: $(RESULTS_DIR)/6_final.def scripts/targets/utiliza
 
 # The layout check's own verdict goes into the summary, so its exit status
 # is kept with its output.
-$(LEVEL_DIR)/layout.txt: $(RESULTS_DIR)/6_final.def $(LAYOUT_CHECK)
+$(LEVEL_DIR)/layout.txt: $(RESULTS_DIR)/6_final.def $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
 	@mkdir -p $(@D)
 	CHECK_DEF=$< $(OPENROAD) $(LAYOUT_CHECK) > $@.log 2>&1; echo "exit $$?" >> $@.log
 	grep "^check\|^exit\|^Error\|^\[ERROR" $@.log > $@
@@ -115,7 +115,7 @@ bad:
 # The top's layout check on a copy of its final DEF with one logic cell
 # moved into the clock station, where only the clock pins' buffers, the
 # north pins' buffers and their nets' repair buffers may stand.
-station-bad: $(RESULTS_DIR)/6_final.def scripts/targets/station_bad.py $(LAYOUT_CHECK)
+station-bad: $(RESULTS_DIR)/6_final.def scripts/targets/station_bad.py $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
 	@mkdir -p $(CHECK_DIR)/bad
 	python3 scripts/targets/station_bad.py $< $(CHECK_DIR)/bad/station.def
 	@CHECK_DEF=$(CHECK_DIR)/bad/station.def $(OPENROAD) $(LAYOUT_CHECK) > $(CHECK_DIR)/bad/station.log 2>&1; \
@@ -123,4 +123,19 @@ station-bad: $(RESULTS_DIR)/6_final.def scripts/targets/station_bad.py $(LAYOUT_
 	  echo "layout check bad input, a logic cell in the clock station: PASS, the check fails it"; \
 	else \
 	  echo "layout check bad input, a logic cell in the clock station: FAIL, the check did not fail it"; exit 1; \
+	fi
+
+# The row floorplan's layout check on a copy of its top DEF with bank 0's
+# geometry macro moved one column east, over tile 1. ROW_BAD_DEF may name the
+# placed DEF before the routed one exists.
+ROW_BAD_DEF = $(RESULTS_DIR)/6_final.def
+row-bad: $(ROW_BAD_DEF) scripts/targets/row_bad.py $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
+	@test "$(FLOORPLAN)" = row || { echo "layout check bad input, a bank over the wrong tile: FAIL, FLOORPLAN is $(FLOORPLAN), not row"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/targets/row_bad.py --tile $(TILE_NAME) --macro $(GEOM_MACRO) $< $(CHECK_DIR)/bad/row.def
+	@CHECK_DEF=$(CHECK_DIR)/bad/row.def $(OPENROAD) $(LAYOUT_CHECK) > $(CHECK_DIR)/bad/row.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep "lies outside the spine above tile 0" $(CHECK_DIR)/bad/row.log; then \
+	  echo "layout check bad input, a bank over the wrong tile: PASS, the check fails it"; \
+	else \
+	  echo "layout check bad input, a bank over the wrong tile: FAIL, the check did not fail it (exit $$status)"; exit 1; \
 	fi
