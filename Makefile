@@ -156,7 +156,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
-	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top station-bad
+	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top $(if $(filter row,$(FLOORPLAN)),row-bad,station-bad)
 	@mkdir -p $(BUILD)/checks
 	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' runs/layout_hashes.txt > $(BUILD)/checks/layout_hashes_bad.txt
 	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt

@@ -120,7 +120,7 @@ $(REPORTS_DIR)/3_place_vt.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place
 	@cat $@
 
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED LAYOUT
-$(REPORTS_DIR)/3_place_check.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_check,$(LAYOUT_CHECK) \
+$(REPORTS_DIR)/3_place_check.txt: $(RESULTS_DIR)/3_3_place.odb $(call keyed,3_place_check,$(LAYOUT_CHECK) $(LAYOUT_CHECK_INPUTS) \
   flow/common/config.mk flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk,)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def $(OPENROAD) $(LAYOUT_CHECK) > $@.new 2>&1 \
 	|| (grep -v INFO $@.new; exit 1)

@@ -77,6 +77,7 @@ export BUMP_PAD = 10
 export PLACE_DENSITY = 0.60
 export SPINE_UTILIZATION_MAX = 60
 LAYOUT_CHECK = scripts/check_top_layout.tcl
+LAYOUT_CHECK_INPUTS = scripts/layout/top_checks.tcl
 
 # HANDSHAKE
 # The buffer that takes s_axis_tlast's loads other than the port gate.

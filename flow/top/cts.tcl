@@ -177,6 +177,11 @@ foreach clock {clk pclk} entry [lrange $station_rows 0 1] {
       set best [list $distance $x]
     }
   }
+  # The row floorplan's spine is full under the pins: the buffer goes right
+  # under its pin, and the legalization after the port buffers makes room.
+  if {$::env(FLOORPLAN) eq "row"} {
+    set best [list 0 [expr {[$row_box xMin] + (($pin_x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]]
+  }
   if {$best eq ""} {
     error "cts: no free site for the $clock buffer in [$row getName]"
   }
@@ -185,7 +190,7 @@ foreach clock {clk pclk} entry [lrange $station_rows 0 1] {
   set inst [$block findInst [get_full_name $buffer]]
   $inst setOrient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
   $inst setLocation [lindex $best 1] [$row_box yMin]
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus [expr {$::env(FLOORPLAN) eq "row" ? "PLACED" : "FIRM"}]
   if {$station_group ne "NULL"} {
     $station_group addInst $inst
   }

@@ -11,8 +11,6 @@ export ROW_BANK_STRIP = 20
 # The north pins' span, centred on the gap between the two banks nearest
 # mid-width.
 export NORTH_PIN_SPAN = 16
-# Rows under the north pins kept mostly free for their buffers.
-export NORTH_PIN_ROWS = 8
 # Units held at an end of the spine, as module:edge:width in um.
 export ROW_REGIONS =
 export PORT_BUFFER_EXEMPT =

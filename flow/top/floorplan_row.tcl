@@ -277,15 +277,6 @@ foreach entry $::env(ROW_REGIONS) {
 # PINS
 source flow/top/pins_row.tcl
 
-# NORTH PIN ROOM
-# The rows under the north pins are kept mostly free in global placement, so
-# that the tree stage finds sites at the pins for the clock and port
-# buffers. Without it, clk's buffer stood 9 um from its pin. Global
-# placement removes the blockage with the macros' pin bands.
-set room [odb::dbBlockage_create $block [expr {$best - $north_half}] \
-  [expr {$die_height - $::env(NORTH_PIN_ROWS) * $row_height}] [expr {$best + $north_half}] $die_height]
-$room setMaxDensity $::env(PIN_BAND_DENSITY)
-
 # TAPS
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \

@@ -125,13 +125,15 @@ proc keep_port_buffers {} {
   puts "port_buffers: $kept port buffers kept where they stood, $added added at their pins, $skipped ports already kept"
 }
 
-# Fixes each port's own cell where legalization put it. In the row floorplan
-# with 47.5 um of spine, the legalization after the tree's repairs moved 11
-# stream and kept-box port buffers 8 to 14 um from their pins. Release 1.0's
-# layouts were built without this step.
+# Fixes each port's own cell, the clock ports' buffers too, where
+# legalization put it. In the row floorplan with 47.5 um of spine, the
+# legalization after the tree's repairs moved 11 stream and kept-box port
+# buffers 8 to 14 um from their pins. Release 1.0's layouts were built
+# without this step.
 proc fix_port_buffers {} {
   set fixed 0
-  foreach bterm [timed_ports] {
+  set block [ord::get_db_block]
+  foreach bterm [concat [timed_ports] [$block findBTerm clk] [$block findBTerm pclk]] {
     set inst [port_cell $bterm]
     if {$inst ne ""} {
       $inst setPlacementStatus FIRM
