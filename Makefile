@@ -136,16 +136,18 @@ targets: tile-route top-route
 # signed off to runs/layout_hashes.txt, so make test shows that it builds
 # the same layouts, and a later make signoff that its own are those.
 LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py --build $(BUILD)
+# Another floorplan than the default keeps its hashes in its build folder.
+HASH_FILE = $(if $(filter $(DEFAULT_FLOORPLAN),$(FLOORPLAN)),runs/layout_hashes.txt,$(BUILD)/layout_hashes.txt)
 HASH_SOURCE = the make signoff build of commit $(shell git rev-parse --short HEAD)
 .PHONY: layout-hashes check-layout-route check-layout-gds
 layout-hashes: tile-gds top-gds
-	$(LAYOUT_HASHES) --scope gds --write runs/layout_hashes.txt --source "$(HASH_SOURCE)"
+	$(LAYOUT_HASHES) --scope gds --write $(HASH_FILE) --source "$(HASH_SOURCE)"
 
 check-layout-route: tile-route top-route
-	$(LAYOUT_HASHES) --scope route --check runs/layout_hashes.txt
+	$(LAYOUT_HASHES) --scope route --check $(HASH_FILE)
 
 check-layout-gds: tile-gds top-gds
-	$(LAYOUT_HASHES) --scope gds --check runs/layout_hashes.txt
+	$(LAYOUT_HASHES) --scope gds --check $(HASH_FILE)
 
 # Each check once on a bad input, where it must fail.
 checks-bad: tile-place top-synth tile-route top-route
@@ -158,7 +160,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top $(if $(filter row,$(FLOORPLAN)),row-bad,station-bad)
 	@mkdir -p $(BUILD)/checks
-	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' runs/layout_hashes.txt > $(BUILD)/checks/layout_hashes_bad.txt
+	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' $(HASH_FILE) > $(BUILD)/checks/layout_hashes_bad.txt
 	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt
 	! python3 flow/top/check_gds.py --gds $(BUILD)/nms_tile/results/6_final.gds \
 	  --def $(BUILD)/ponderosa_nms/results/6_final.def --block nms_tile=$(BUILD)/nms_tile/results/6_final.gds
