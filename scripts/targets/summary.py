@@ -48,25 +48,37 @@ def utilization(design, path, limit):
             f"fillers left out), limit {limit:g}%: {verdict(share <= limit)}"]
 
 
-def layout(design, path, channel_max, ratio):
+def layout(design, path, channel_max, ratio, area_max):
     text = read(path)
-    figures = re.search(rf"^check: die ({NUMBER}) x ({NUMBER}) um \(({NUMBER}) : 1\), (\d+) tiles, "
+    # The columns floorplan's check names its widest channel, the row
+    # floorplan's its area and every channel.
+    columns = re.search(rf"^check: die ({NUMBER}) x ({NUMBER}) um \(({NUMBER}) : 1\), (\d+) tiles, "
                         rf"widest channel ({NUMBER}) um, spine ({NUMBER}) um$", text, re.M)
+    row = re.search(rf"^check: die ({NUMBER}) x ({NUMBER}) um \(({NUMBER}) : 1\), (\d+) um2, (\d+) tiles at "
+                    rf"({NUMBER}) um pitch, channels ({NUMBER}) um between tiles and ({NUMBER}) and ({NUMBER}) um "
+                    rf"at the ends, spine ({NUMBER}) um, pins west \d+ east \d+ north \d+$", text, re.M)
     status = re.search(r"^exit (\d+)$", text, re.M)
+    figures = columns or row
     if not figures or not status:
         raise Unreadable(f"{path} has no figures or no exit status of the layout check")
     failures = re.findall(r"^check failed: (.*)$", text, re.M)
     passed = status.group(1) == "0" and "check passed" in text.splitlines()
     if passed == bool(failures):
         raise Unreadable(f"{path}: the layout check's exit status and its failures disagree")
-    channel = float(figures.group(5))
+    if columns:
+        channel = float(columns.group(5))
+    else:
+        channel = max(float(row.group(index)) for index in (7, 8, 9))
     measured = float(figures.group(3))
     lines = [
         f"{design} widest channel {channel:.3f} um, limit {channel_max:g} um: {verdict(channel <= channel_max)}",
         f"{design} outline {figures.group(1)} x {figures.group(2)} um, {measured:.4f} : 1, "
         f"limit {ratio:g} : 1 within 1%: {verdict(abs(measured / ratio - 1) <= 0.01)}",
-        f"{design} layout check on the final DEF: {verdict(passed)}",
     ]
+    if area_max is not None:
+        area = float(figures.group(1)) * float(figures.group(2))
+        lines.append(f"{design} die area {area:,.0f} um2, limit {area_max:,.0f} um2: {verdict(area <= area_max)}")
+    lines.append(f"{design} layout check on the final DEF: {verdict(passed)}")
     lines.extend(f"{design} layout check failed: {failure}" for failure in failures)
     return lines
 
@@ -151,6 +163,7 @@ def main():
     parser.add_argument("--layout", help="output of the top's layout check on the final DEF")
     parser.add_argument("--channel-max", type=float, help="widest channel in um")
     parser.add_argument("--ratio", type=float, help="width over height of the outline")
+    parser.add_argument("--area-max", type=float, help="largest die area in um2")
     parser.add_argument("--clock", action="append", default=[], help="CORNER=FOLDER of a clock tree session")
     parser.add_argument("--slew-max", type=float, required=True, help="largest clock slew in ps")
     args = parser.parse_args()
@@ -161,7 +174,7 @@ def main():
     if args.utilization:
         steps.append(lambda: utilization(args.design, args.utilization, args.utilization_max))
     if args.layout:
-        steps.append(lambda: layout(args.design, args.layout, args.channel_max, args.ratio))
+        steps.append(lambda: layout(args.design, args.layout, args.channel_max, args.ratio, args.area_max))
     inputs = {}
 
     def tree(corner, folder):

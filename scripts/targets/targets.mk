@@ -36,6 +36,8 @@ $(LEVEL_DIR)/layout.txt: $(RESULTS_DIR)/6_final.def $(LAYOUT_CHECK) scripts/layo
 	grep "^check\|^exit\|^Error\|^\[ERROR" $@.log > $@
 
 LAYOUT_FIGURES = $(if $(filter top,$(LEVEL)),layout,utilization)
+# The summary's die area limit, which the bad limits below replace alone.
+TARGET_AREA_MAX ?= $(DIE_AREA_MAX)
 
 # CLOCK TREE
 # One session for each corner in func mode. At the top the tiles come in as
@@ -78,7 +80,8 @@ level: $(LEVEL_DIR)/$(LAYOUT_FIGURES).txt $(foreach corner,$(TIMING_CORNERS),$(L
 	python3 scripts/targets/summary.py --design $(DESIGN_NAME) --out $(VERDICT_DIR)/$(LEVEL).txt \
 	--netlist $(RESULTS_DIR)/6_final.v --slvt-limit $(SLVT_LIMIT) --slew-max $(CTS_MAX_SLEW) \
 	$(foreach corner,$(TIMING_CORNERS),--clock $(corner)=$(LEVEL_DIR)/$(corner)) \
-	$(if $(filter top,$(LEVEL)),--layout $(LEVEL_DIR)/layout.txt --channel-max $(TILE_CHANNEL_MAX) --ratio $(DIE_RATIO), \
+	$(if $(filter top,$(LEVEL)),--layout $(LEVEL_DIR)/layout.txt --channel-max $(TILE_CHANNEL_MAX) --ratio $(DIE_RATIO) \
+	$(if $(TARGET_AREA_MAX),--area-max $(TARGET_AREA_MAX)), \
 	--utilization $(LEVEL_DIR)/utilization.txt --utilization-max $(FINAL_UTILIZATION_MAX))
 
 # SUMMARY
@@ -96,11 +99,13 @@ targets:
 
 # BAD LIMITS
 # An SLVT limit of 10% and a clock slew limit of 20 ps lie under what both
-# levels measure, so both levels must fail on both.
+# levels measure, so both levels must fail on both. In the row floorplan a
+# die area limit of 70,000 um2 lies under the top's too.
+comma = ,
 bad:
 	@mkdir -p $(CHECK_DIR)/bad; \
 	if $(MAKE) --no-print-directory -f scripts/targets/targets.mk targets VERDICT_DIR=$(CHECK_DIR)/bad \
-	  SLVT_LIMIT=10 CTS_MAX_SLEW=20 > $(CHECK_DIR)/bad.log 2>&1; then \
+	  SLVT_LIMIT=10 CTS_MAX_SLEW=20 $(if $(filter row,$(FLOORPLAN)),TARGET_AREA_MAX=70000) > $(CHECK_DIR)/bad.log 2>&1; then \
 	  echo "targets bad limits: FAIL, the check passed them"; exit 1; \
 	fi; \
 	grep ": FAIL" $(CHECK_DIR)/bad/summary.txt; \
@@ -110,7 +115,9 @@ bad:
 	    || { echo "targets bad limits: FAIL, the $$level level does not fail on $$item"; exit 1; }; \
 	  done; \
 	done; \
-	echo "targets bad limits: PASS, both levels fail the SLVT and clock slew limits"
+	$(if $(filter row,$(FLOORPLAN)),grep -q " die area .*: FAIL" $(CHECK_DIR)/bad/top.txt \
+	|| { echo "targets bad limits: FAIL, the top does not fail a die area limit of 70,000 um2"; exit 1; }; ) \
+	echo "targets bad limits: PASS, both levels fail the SLVT and clock slew limits$(if $(filter row,$(FLOORPLAN)),$(comma) and the top its die area)"
 
 # The top's layout check on a copy of its final DEF with one logic cell
 # moved into the clock station, where only the clock pins' buffers, the
