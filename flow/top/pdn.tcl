@@ -49,8 +49,19 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
+# Sign-off's drop model draws each tile's whole current at the middle of its
+# M5 supply straps, a point each. In the row floorplan that line lay 1.24 um
+# of 0.12 um M5 from the nearest M6 strap, which read 6 mV of the top's
+# 15.4 mV, so an M6 pair is centred on the tiles' mid-height there.
+set m6_offset [expr {$::env(PDN_M6_PITCH) / 2}]
+if {$::env(FLOORPLAN) eq "row"} {
+  set middle [expr {([[$tile getBBox] yMin] + [[$tile getBBox] yMax] - 2 * [[$block getCoreArea] yMin]) / 2.0 / $dbu}]
+  set pair [expr {$::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)}]
+  set m6_offset [expr {fmod($middle - $pair / 2, $::env(PDN_M6_PITCH))}]
+  puts [format "pdn: M6 pairs centred on y = %.3f um, offset %.3f um" $middle $m6_offset]
+}
 add_pdn_stripe -grid top -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
-  -pitch $::env(PDN_M6_PITCH) -offset [expr {$::env(PDN_M6_PITCH) / 2}] -extend_to_boundary
+  -pitch $::env(PDN_M6_PITCH) -offset $m6_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_SPACING) \
   -pitch $::env(PDN_M7_PITCH) -offset [expr {$::env(PDN_M7_PITCH) / 2}] -extend_to_boundary
 # The mesh's ground straps run under the ground bumps.
