@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES IN SHIFT
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# shift mode the registers behind a gate went untimed, and with them the
+# scan paths between tiles that start or end at one. The gates' SE pins are
+# taken as 0 there: the clock reaches those registers through the gate as
+# it does in shift.
+if {[string match *.shift.sdc $::env(TIMING_SDC)]} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  puts "flat-timing: SE taken as 0 at [llength $gates] clock gates"
+}
+
 # WORST PATHS
 set dir $::env(TIMING_DIR)
 report_worst_slack -max -digits 2 > $dir/worst.rpt
