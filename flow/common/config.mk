@@ -1,11 +1,11 @@
 # FLOORPLAN
 # The flow builds one of two floorplans of the top and its tile, each in a
 # build folder of its own: the default in build, any other in
-# build/FLOORPLAN. columns is release 1.0's, four columns of two tiles about
-# a spine across the middle; row is one row of tall tiles under a spine
-# along the north edge. Each level's settings for a floorplan are in
-# flow/LEVEL/floorplan_FLOORPLAN.mk.
-DEFAULT_FLOORPLAN = columns
+# build/FLOORPLAN. row is release 1.1's, one row of tall tiles under a spine
+# along the north edge; columns is release 1.0's, four columns of two tiles
+# about a spine across the middle. Each level's settings for a floorplan are
+# in flow/LEVEL/floorplan_FLOORPLAN.mk.
+DEFAULT_FLOORPLAN = row
 export FLOORPLAN ?= $(DEFAULT_FLOORPLAN)
 export BUILD ?= $(if $(filter $(DEFAULT_FLOORPLAN),$(FLOORPLAN)),build,build/$(FLOORPLAN))
 
