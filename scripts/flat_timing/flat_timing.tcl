@@ -18,6 +18,10 @@ if {[string match *.shift.sdc $::env(TIMING_SDC)]} {
   puts "flat-timing: SE taken as 0 at [llength $gates] clock gates"
 }
 
+# The first report propagates the constants, and its warnings (the gates'
+# SE pins) go to the log rather than into a report.
+report_worst_slack -max -digits 2
+
 # WORST PATHS
 set dir $::env(TIMING_DIR)
 report_worst_slack -max -digits 2 > $dir/worst.rpt
