@@ -98,14 +98,16 @@ targets:
 	exit $$status
 
 # BAD LIMITS
-# An SLVT limit of 10% and a clock slew limit of 20 ps lie under what both
+# An SLVT limit of 5% and a clock slew limit of 20 ps lie under what both
 # levels measure, so both levels must fail on both. In the row floorplan a
 # die area limit of 70,000 um2 lies under the top's too.
-comma = ,
+AREA_BAD = grep -q " die area .*: FAIL" $(CHECK_DIR)/bad/top.txt \
+  || { echo "targets bad limits: FAIL, the top does not fail a die area limit of 70,000 um2"; exit 1; };
+AREA_PASSED = , and the top its die area
 bad:
 	@mkdir -p $(CHECK_DIR)/bad; \
 	if $(MAKE) --no-print-directory -f scripts/targets/targets.mk targets VERDICT_DIR=$(CHECK_DIR)/bad \
-	  SLVT_LIMIT=10 CTS_MAX_SLEW=20 $(if $(filter row,$(FLOORPLAN)),TARGET_AREA_MAX=70000) > $(CHECK_DIR)/bad.log 2>&1; then \
+	  SLVT_LIMIT=5 CTS_MAX_SLEW=20 $(if $(filter row,$(FLOORPLAN)),TARGET_AREA_MAX=70000) > $(CHECK_DIR)/bad.log 2>&1; then \
 	  echo "targets bad limits: FAIL, the check passed them"; exit 1; \
 	fi; \
 	grep ": FAIL" $(CHECK_DIR)/bad/summary.txt; \
@@ -115,9 +117,8 @@ bad:
 	    || { echo "targets bad limits: FAIL, the $$level level does not fail on $$item"; exit 1; }; \
 	  done; \
 	done; \
-	$(if $(filter row,$(FLOORPLAN)),grep -q " die area .*: FAIL" $(CHECK_DIR)/bad/top.txt \
-	|| { echo "targets bad limits: FAIL, the top does not fail a die area limit of 70,000 um2"; exit 1; }; ) \
-	echo "targets bad limits: PASS, both levels fail the SLVT and clock slew limits$(if $(filter row,$(FLOORPLAN)),$(comma) and the top its die area)"
+	$(if $(filter row,$(FLOORPLAN)),$(AREA_BAD)) \
+	echo "targets bad limits: PASS, both levels fail the SLVT and clock slew limits$(if $(filter row,$(FLOORPLAN)),$(AREA_PASSED))"
 
 # The top's layout check on a copy of its final DEF with one logic cell
 # moved into the clock station, where only the clock pins' buffers, the
