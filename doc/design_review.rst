@@ -8,9 +8,9 @@ failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=NAME``)
 and sign-off checks by their names in ``signoff help checks``. The status
 column gives the result of the runs named in ``runs/``, where "release run"
-is ``make signoff`` of release 1.0 (the tile's whole run at commit
-``ffe101c``, the top's at ``527c33a``, same layouts;
-``runs/signoff_02_release_1_0.rst``).
+is ``make signoff`` of release 1.1 at commit ``45a3f0f``
+(``runs/signoff_04_release_1_1.rst``); every row of the first two rounds
+also passed release 1.0's (``runs/signoff_02_release_1_0.rst``).
 
 First round
 -----------
@@ -150,14 +150,16 @@ First round
      - 0.4% in the tile and 1.6% at the top, with a top grid designed for
        margin.
      - ``ir`` at both levels
-     - passes (tile 0.19%, top 1.49% after a stronger grid, release run)
+     - passes (tile 0.20%, top 1.50% after the row floorplan's stronger
+       mesh, release run; release 1.0: 0.19%, 1.49%)
    * - R16
      - The spine is tight: four macros take 50.2 um of a 60 um column.
      - minor, not shown to fail
      - The spine is derived from synthesis figures and widened if needed,
        keeping the 2:1 outline.
      - the floorplan run and its utilization figures
-     - closed (spine 38.88 um, the specification, Outline)
+     - closed (release 1.0: spine 38.88 um; release 1.1: 35.64 um with two
+       macros above each 54.5 um tile; the specification, Outline)
 
 Second round
 ------------
@@ -200,3 +202,85 @@ Second round
      - ``busy`` crosses as its own level through a two-flop synchronizer.
      - ``test=apb`` (``busy`` read during a long list)
      - passes
+
+Release 1.1 floorplan
+---------------------
+
+The row floorplan of release 1.1 was reviewed in the same way before any of
+it was laid out. The status column gives the runs of the row layouts:
+"row runs" are the whole sign-off runs of both levels before the default
+changed (``runs/signoff_03_row_before_switch.rst``), and "release 1.1 run"
+is ``make signoff`` of the closing commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - The bench judges every kept box at t + 12 + 106 r, so a floorplan
+       that needs one more register on the round, the rank-0 path or the
+       kept stream fails every list, and the 8-cycle turnaround limit does
+       not help.
+     - serious
+     - No RTL change. Each bank stays in the spine beside its tile, so
+       every path of the round keeps its single cycle and the six
+       turnaround registers stay where they are.
+     - ``bench`` and ``gatesim`` (routed netlists) and the goal
+       ``round_turnaround_cycles``; ``make latency``
+     - passes (round 106 cycles, turnaround 6, 2,286 boxes on the table; row runs)
+   * - R21
+     - A tile tall enough for one row is 54.5 x 163 um. With release 1.0's
+       margin ring of 20 sites and 4 rows its die is 9,011 um2, over the
+       8,931 um2 goal.
+     - serious
+     - A ring of 16 sites and 3 rows: 54.540 x 163.080 um, 8,894 um2, core
+       at 70%.
+     - goal ``die_area_um2`` of the tile's whole run; the tile's routing
+       and ``drc`` for pin access
+     - passes (8,894.4 um2, no marker, ``drc`` clean; row runs)
+   * - R22
+     - Candidates (78 bits), write-back (18) and maximum (23) of each tile
+       are single-cycle paths to and from its bank. A bank placed away from
+       its tile misses them.
+     - serious
+     - Each bank is centred above its tile in the spine, pin edges facing a
+       strip of bank logic.
+     - the candidate figures at global route
+       (``runs/floorplan_01_row_candidates.rst``) and ``slack``
+     - passes (bank to tile +64.6 ps, tile to bank hold +40.4 ps at global route; ``slack`` +18.5 ps)
+   * - R23
+     - Pins on the long edge away from the spine lie about 160 um from any
+       row, and release 1.0's 90 um clock wire already needed a clock
+       station to meet 60 ps.
+     - serious
+     - The spine runs along the north edge, where the clocks and APB
+       enter, with the stream at its west end and the kept boxes at its
+       east end. The scan ports moved to the west edge. Every port meets a
+       buffer of its own at its pin.
+     - the row layout check (port cells within 8 um), ``make targets``
+       (clock-tree slew), ``clocks`` (port skew)
+     - passes (at most 1.8 um, clock-tree slew 59.7 ps, port skew 11.7 ps;
+       row runs)
+   * - R24
+     - The tile's 216 signal pins do not fit a 54.5 um edge at release
+       1.0's every 8th M5 track.
+     - minor
+     - Pins take every 4th free M5 track (0.192 um).
+     - the tile's routing (no marker) and ``drc``
+     - passes (no marker, ``drc`` clean; row runs)
+   * - R25
+     - A new outline that becomes the default before its whole sign-off has
+       run would leave LVS, DRC, drop, port skew and the routed-netlist
+       bench to the closing run.
+     - serious
+     - ``make FLOORPLAN=row`` builds it in its own folders, and the whole
+       sign-off of both levels runs on its layouts before the default
+       changes.
+     - ``runs/signoff_03_row_before_switch.rst``
+     - passes (SIGNOFF PASS at both levels; row runs)

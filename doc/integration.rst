@@ -1,16 +1,17 @@
 Integration notes
 =================
 
-Ponderosa-NMS is one hard macro, ``ponderosa_nms``, of 436.014 x 218.160 um
-in ASAP7. It holds seven copies of the hard macro ``nms_tile`` in two rows,
-with the spine between them, and every port of the chip's interface is on
-the top. Ports, registers, resets and the latency table are defined in the
-interface document. Unless a row says otherwise, the figures here are
-those of the release run, ``make signoff`` at commit ``527c33a`` (the
-tile's whole run at ``ffe101c``, with the same layouts), and its whole
-sign-off runs of both levels (``runs/signoff_02_release_1_0.rst``).
-The pin figures were read from the routed DEF of top 5b; the PINS section
-of the release build's DEF is the same, line for line.
+Ponderosa-NMS is one hard macro, ``ponderosa_nms``, of 397.740 x 198.720 um
+(79,039 um2) in ASAP7. It holds seven copies of the hard macro ``nms_tile``
+in one row along its south edge, under a spine along its north edge that
+holds the banks and the top's logic, and every port of the chip's interface
+is on the top, next to the spine. Ports, registers, resets and the latency
+table are defined in the interface document. Unless a row says otherwise,
+the figures here are those of release 1.1's run, ``make signoff`` at commit
+``45a3f0f``, and its whole sign-off runs of both levels
+(``runs/signoff_04_release_1_1.rst``); the pin figures are read from its
+routed DEF. Release 1.0's macro (436.014 x 218.160 um, commit ``527c33a``)
+is described by that commit's copy of this document.
 
 Pins
 ----
@@ -29,66 +30,62 @@ the SoC's signal routes must not cross the macro on them.
      - pitch
    * - west
      - M4
-     - 83: from south to north ``s_axis_tdata[31:0]``, ``[79:64]``,
+     - 94: from south to north ``s_axis_tdata[31:0]``, ``[79:64]``,
        ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``,
-       ``s_axis_tdata[63:32]``
-     - y 91.356 to 126.780
-     - 0.432 um, every 9th track
+       ``s_axis_tdata[63:32]``, ``scan_en``, ``scan_in[0]`` to ``[4]``,
+       ``scan_out[0]`` to ``[4]``
+     - y 165.276 to 196.524
+     - 0.336 um, every 7th track
    * - east
      - M4
      - 97: ``m_kept_valid``, then ``m_kept_data[0]`` to ``[95]`` northwards
-     - y 92.940 to 125.196
+     - y 164.748 to 197.004
      - 0.336 um, every 7th track
    * - north
      - M5
      - 85: from west to east ``apb_paddr``, ``apb_pwdata``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``pclk``, ``presetn``, ``clk``,
        ``rst_n``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - x 215.964 to 219.996
-     - 0.048 um, every track
-   * - south
-     - M5
-     - 11: ``scan_en``, ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
-     - x 0.588 to 6.828
-     - 0.624 um, every 13th track
+     - x 163.452 to 177.708
+     - 0.144 um, every 3rd track clear of the supply straps
    * - top face
      - M9
      - ``VDD``, ``VSS`` (see Power)
      - whole die
      - 5 um for each net
 
-Every signal pin but the scan pins meets one buffer of its own within 8 um
-of the pin (``flow/top/port_buffers.tcl``): an input drives that buffer
-alone (a ``BUFx3`` of RVT or SLVT, 0.4 to 0.6 fF in the Liberty models), and
-that buffer alone drives an output. The north pins' buffers stand in the
-clock station, whose rows are the only ones at that end of the channel. The
-scan pins sit in the south outer channel, which has no rows, so their first
-and last cells stand on the spine about 90 um away; their pins carry that
-wire, and the models read those ports 2 to 3 ps off (pessimistic).
+All pins lie on the spine's edges: the west and east pins span the spine's
+height, and the north pins a 16 um span over the gap between the third and
+fourth banks, where the spine's rows run its whole height. Every signal pin
+meets one buffer of its own within 8 um of the pin, the scan pins included
+(at most 1.8 um in this layout, ``flow/top/port_buffers.tcl``): an input
+drives that buffer alone (a ``BUFx3`` of RVT or SLVT, 0.4 to 0.6 fF in the
+Liberty models), and that buffer alone drives an output. The spans and
+pitches come from ``flow/top/pins_row.tcl`` and are read from the routed
+DEF.
 
 The box pins face the spine, so that the stream reaches the loader and the
 output registers over the shortest wire. ``s_axis_tlast`` and
 ``s_axis_tready`` are side by side because the path between them is
 combinational, and the budgets below leave it 103 ps. The neighbour must
 drive ``s_axis_tlast`` from a register near the edge and capture
-``s_axis_tready`` in a register near the edge. The north pins lie in the
-channel between the second and third tile columns, and the south pins in the
-west outer channel. The spans and pitches come from ``flow/top/pins.tcl`` as
-placed in the floorplan and are read from the routed DEF.
+``s_axis_tready`` in a register near the edge.
 
-The tile is placed only inside the top. Its 216 signal pins lie on the edge
-that faces the spine, on M5 every 8th free track (0.384 um) between its
-supply straps, and its supply pins are 33 ``VDD`` and 33 ``VSS`` straps on
-M5, 0.12 um wide at a pitch of 2.976 um (``build/nms_tile/views/nms_tile.lef``).
+The tile is placed only inside the top, upright at y = 0 and at a pitch of
+56.544 um from x = 1.968 um, with 2.004 um between tiles. Its 216 signal
+pins lie on its north edge, which faces the spine, on M5 every 4th free
+track (0.192 um) between its supply straps, and its supply pins are 18
+``VDD`` and 18 ``VSS`` straps on M5, 0.12 um wide at a pitch of 2.976 um
+(``build/nms_tile/views/nms_tile.lef``). The channels between tiles carry
+nothing and hold no cells.
 
 Clocks
 ------
 
-Both clocks enter on the north edge, ``pclk`` at x = 218.220 um and ``clk``
-at x = 218.316 um. Each pin drives one BUFx12f in a clock station of 16 rows
-at the north end of that channel, right under the pins, which drives the
-channel's wire down to the tree roots in the spine. At the slow corner the
-ports read 19.0 ps of slew.
+Both clocks enter on the north edge, ``pclk`` at x = 171.516 um and ``clk``
+at x = 171.804 um. Each pin drives one BUFx12f right under it in the
+spine's top rows (0.6 and 0.4 um from the pin), which drives its tree in the
+spine. At the slow corner the ports read 18.9 ps of slew.
 
 .. list-table::
    :header-rows: 1
@@ -102,17 +99,17 @@ ports read 19.0 ps of slew.
      - 833 ps
      - 5 ns
      - 25 ps, 8 ps
-     - 528 ps
+     - 475 ps
    * - ``pclk``
      - 10 ns
      - 5 ns
      - 300 ps, 8 ps
-     - 111 ps
+     - 70 ps
 
 The two clocks are asynchronous. Every path between them, and from each
 reset pin, is bounded to 833 ps with no hold check, and the SoC's
 constraints must keep both clocks asynchronous. The arrivals are those of
-sign-off's ``clocks`` check (port skew 13.0 ps on ``clk``), and the SoC's
+sign-off's ``clocks`` check (port skew 11.7 ps on ``clk``), and the SoC's
 clock tree must balance its own registers at the macro's pins against
 them.
 
@@ -158,19 +155,20 @@ pins are the M9 straps of its mesh, which is built by ``flow/top/pdn.tcl``:
      - ``VDD`` centres
    * - M9
      - vertical
-     - 1.2 um wide, 1.3 um apart, 5 um pitch for each net, 86 of each
-     - x = 5, 10, ... 430 um
-     - x = 7.5, 12.5, ... 432.5 um
+     - 1.5 um wide, 1 um apart, 5 um pitch for each net, 79 ``VSS`` and
+       78 ``VDD``
+     - x = 5, 10, ... 395 um
+     - x = 7.5, 12.5, ... 392.5 um
    * - M8
      - horizontal
-     - 1.2 um wide, 1.3 um apart, 5 um pitch for each net
-     - y = 5, 10, ... 215 um
-     - y = 2.5, 7.5, ... 217.5 um
+     - 1.5 um wide, 1 um apart, 5 um pitch for each net
+     - y = 5, 10, ... 195 um
+     - y = 2.5, 7.5, ... 197.5 um
 
 The SoC is expected to feed the mesh from bumps every 40 um for each net
 with 10 um pads, the ground bumps on multiples of 40 um from the macro's
 origin and the power bumps offset by 20 um in x and y (``BUMP_*`` in
-``flow/top/config.mk``). That is 66 ground and 55 power bumps over the
+``flow/top/config.mk``). That is 50 ground and 50 power bumps over the
 macro, each landing on the straps of its net under its pad (two for
 power, up to three for ground).
 The strap offsets follow the ground bump grid, so a placement of the macro
@@ -189,22 +187,27 @@ limits of the two levels). Measured:
      - worst point
      - run
    * - top
-     - 1.49% (10.4 mV)
-     - 1.04% (7.3 mV)
-     - register file pins in the spine
+     - 1.27% (8.9 mV)
+     - 1.50% (10.5 mV)
+     - register file pins and their clock buffers in the spine's north rows
      - release run
    * - tile
-     - 0.17% (1.2 mV)
-     - 0.19% (1.3 mV)
-     - clock buffers near (87, 14) um in the tile
+     - 0.20% (1.4 mV)
+     - 0.16% (1.1 mV)
+     - clock buffers near (9.9, 75) um in the tile
      - release run
 
 Inside a tile the two add, so the block's worst static drop is at most
-1.68%. That leaves 0.32% (2.3 mV) of a 2% chip budget for the SoC's own
+1.70%. That leaves 0.30% (2.1 mV) of a 2% chip budget for the SoC's own
 drop to the bumps, which none of these figures contains. At its full budget
-the block would leave the SoC nothing. Dynamic drop was not analysed. Both figures rest on
-the SRAM power below and are estimates, as is the power of the workload,
-258 mW with each tile at 22.2 mW.
+the block would leave the SoC nothing. The ground bumps' row at y = 200 um
+lies just off the die, so the spine's north rows draw their ground current
+from the row at y = 160 um, and the M8 and M9 straps are 1.5 um wide for
+it. Sign-off's drop model draws each tile's current at the middle of its M5
+straps (y = 81.54 um), and an M6 pair of the top crosses every tile there.
+Dynamic drop was not analysed. Both figures rest on the SRAM power below and
+are estimates, as is the power of the workload, 258 mW with each tile at
+22.3 mW.
 
 Port budgets
 ------------
@@ -345,17 +348,17 @@ each LEF agrees with its routed DEF pin by pin.
 Open items
 ----------
 
-* Drop and power are estimates, because of the SRAM models above.
+* Drop and power are estimates, because of the SRAM models above, and the
+  drop at the tiles rests on sign-off's model of a tile's current (Power).
 * Mutant survivors at the top change nothing at the ports, and two
   ``reset_active`` faults show only from a random power-up state.
-* The loader is placed freely rather than at the spine's west end, where its
-  wires overflowed global routing.
+* The loader and the output formatter are placed freely rather than at the
+  spine's ends. Held at the west end, the loader's region took bank 0's
+  slice of the spine and its clock slew failed.
 * Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``.
-* The top's Liberty model reads the ``pclk`` ports' hold 8 to 16 ps short
-  of the routed top, and two APB outputs' setup up to 11 ps short. This is
-  pessimistic, on paths with 40 ps of hold slack or more, and its cause was
-  not found (``doc/views.rst``).
-* The models' power was not compared with the layouts.
-* The scan pins meet their first and last cells about 90 um inside the
-  macro (Pins).
+* The top's Liberty model reads the ``pclk`` ports' hold up to 15.2 ps
+  (``apb_prdata[8]``, slow) and ``s_axis_tdata[68]``'s setup 8.6 ps short of
+  the routed top, and the tile's model ``kept_start``'s hold 7.5 ps short:
+  pessimistic, cause not found (``doc/views.rst``). The models' power was
+  not compared.
 * Every figure was made on one machine.

@@ -387,11 +387,11 @@ write has landed. Round r + 1 starts L = 106 cycles after round r.
      - running maximum final, drives ``max_`` through buffers alone
    * - T + 2
      - top
-     - each bank's ``geom_ram`` captures its tile's maximum slot; north and
-       south tile of each column compared and registered
+     - each bank's ``geom_ram`` captures its tile's maximum slot; tiles 2c
+       and 2c + 1 (a column in the RTL's names) compared and registered
    * - T + 3
      - top
-     - box data registered in each bank; column winners reduced in pairs
+     - box data registered in each bank; the pairs' winners reduced in pairs
    * - T + 4
      - top
      - winner (tile, slot, score) registered at the spine's centre
@@ -558,40 +558,51 @@ and we allow 3,000 cells for its clock tree and hold repair.
      - about 357,000
 
 Seven tiles come nearest 320,000, so NUM_TILES = 7. The list capacity is then
-448 survivors, and the last column's south slot holds rows of top logic next to
-the east edge.
-The tile's outline does not depend on the count between 7 and 8, because both
-give four columns.
+448 survivors.
 
 Outline
 -------
 
-The outline follows from the tile and the spine. The tile's synthesized
-cells take 5,966 um2, so a start at 70% utilization gives a core of
-97.47 x 87.48 um, and with its margin rows and sites a tile of
-99.63 x 89.64 um. Seven tiles stand in four columns. The column pitch is the
-tile's width plus a channel of at most 10 um, rounded down to the placement
-grid, which gives 107.136 um and channels of 7.506 um. The two outer
-channels are 7.488 um, so the die is
+The outline follows from the tile and the spine. From release 1.1 the seven
+tiles stand in one row along the south edge, upright with their pin edge
+facing a spine along the north edge, and each tile's bank lies in the spine
+right above it (``flow/top/floorplan_row.tcl``). The stream enters at the
+spine's west end, the kept boxes leave at its east end, and the clocks, APB
+and scan ports enter at the spine too.
 
-    2 x 7.488 + 3 x 107.136 + 99.63 = 436.014 um wide.
+The tile's synthesized cells take 5,966 um2, so a start at 70% utilization
+gives a core of 8,523 um2. Tiles repeat at a whole number of the supply
+straps' pitch (2.976 um), so that every tile's M5 straps and pins continue
+the spine's. Nothing crosses the channels between tiles, so a channel is
+only the tiles' spacing, and ``ROW_CHANNEL`` asks for 2 um. Nineteen pitches
+(56.544 um) then leave a tile 54.540 um wide: a core of 52.812 x 161.460 um
+inside a margin ring of 16 sites and 3 rows, so the tile is
+54.540 x 163.080 um (8,894 um2). The channels are 2.004 um between tiles and
+1.968 um at both ends, so the die is
 
-Half of that, less two tile heights, leaves 38.73 um for the spine, which
-needs at least 34.48 um for the 28 um register files with their halos and
-pin bands. Rounded up to whole rows the spine is 38.88 um (144 rows), and the
-die is 218.160 um tall, 1.9986 : 1 and 95,121 um2. These figures are those
-of the floorplan stage of both levels (``make floorplan``) and hold for every
-layout run since.
+    2 x 1.968 + 6 x 56.544 + 54.540 = 397.740 um wide.
 
-The channels hold no rows. The plan drives every port from a
-``BUFx4_ASAP7_75t_R``, and from the north pins that driver takes ``clk`` and
-``pclk`` down the channel's 90 um to the first cell of each tree in the
-spine, which reaches 72.7 ps at the ``pclk`` pin and 63.6 ps at the first
-cell of the ``clk`` tree at the slow corner, over the clock tree's 60 ps. A
-clock station of 16 rows at the channel's north end, with a buffer under
-each pin, brought every tree pin under 60 ps, but its placement failed
-sign-off's port skew, so it was not kept
-(``runs/top_04_scan_entry_and_clock_station.rst``). The slew stays open.
+Half of that, less the tile's height, leaves 35.79 um for the spine, which
+needs at least 34.48 um for the 28 um register files with their halos, ten
+rows of bank logic above and below and an empty row at each edge. Rounded to
+whole row pairs the spine is 35.640 um (132 rows), and the die is
+198.720 um tall, 2.0015 : 1 and 79,039 um2. At 18 pitches the spine falls
+to 15.6 um, and at 20 it grows to 47.5 um for a die of 88,901 um2
+(``runs/floorplan_01_row_candidates.rst``). These figures are those of the
+floorplan stage of both levels.
+
+Each bank is centred on its tile: the score macro (MY), a 20 um strip of
+bank logic, the geometry macro (R0), so that both pin edges face the strip.
+Between banks the spine's rows run its whole height. The loader and the
+output formatter are placed freely; held at the spine's ends, the loader's
+region took bank 0's slice and its clock slew failed
+(``runs/floorplan_01_row_candidates.rst``). Every signal pin meets a buffer
+of its own at the pin, and each clock pin a ``BUFx12f`` under it.
+
+Release 1.0's outline, ``make FLOORPLAN=columns``, has four columns of two
+tiles of 99.63 x 89.64 um about a middle spine of 38.88 um, in a die of
+436.014 x 218.160 um (95,121 um2), with the last column's south slot empty
+and a clock station of 16 rows at the north end of the middle channel.
 
 RTL freeze
 ----------

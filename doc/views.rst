@@ -79,18 +79,18 @@ Every timed port of the top meets one buffer of its own within 8 um of its
 pin, which the flow keeps (``flow/top/port_buffers.tcl``): an input drives
 that buffer alone, and that buffer alone drives an output. The model's pin
 is then one cell's pin, with no wire behind it that the model would have to
-lump into the pin's capacitance. The scan ports are the exception: their
-pins sit in the south outer channel, which has no rows, so their first and
-last cells stand on the spine about 90 um away, and the model reads their
-paths 2 to 3 ps off (pessimistic). The tile's pins face the spine and the
-tile's port registers stand next to them.
+lump into the pin's capacitance. From release 1.1 every pin lies at the
+spine's rows, so the scan ports have their buffers too (in release 1.0
+their pins sat in the south outer channel, their cells stood about 90 um
+away, and the model read their paths 2 to 3 ps off). The tile's pins face
+the spine and the tile's port registers stand next to them.
 
 Checks
 ------
 
-``make views-check`` ran on the views of the release run (``make views
-views-check`` after ``make signoff`` at commit ``527c33a``,
-``runs/signoff_02_release_1_0.rst``). It fails when a session or a report
+``make views-check`` ran on the views of release 1.1's run (``make views
+views-check`` after ``make signoff`` at commit ``45a3f0f``,
+``runs/signoff_04_release_1_1.rst``). It fails when a session or a report
 is missing, and ``make views-bad`` shows each comparison failing on a bad
 input (an arrival 20 ps late, a missing sign-off table, the tile's fast
 model timed at slow, a LEF pin shape moved by 10 nm, one net's capacitance
@@ -101,7 +101,7 @@ at each corner on its routed netlist and handed-over SPEF, once with the
 committed and once with the handed-over constraints. The two differ by at
 most 0.001 ps on every endpoint, and the worst slack equals the whole run's
 within 0.01 ps in all 12 sessions (PASS). Single endpoints of the top agree
-with sign-off within 1.05 ps, those of the tile exactly:
+with sign-off within 0.5 ps, those of the tile exactly:
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +110,17 @@ with sign-off within 1.05 ps, those of the tile exactly:
      - setup here, sign-off (ps)
      - hold here, sign-off (ps)
    * - ``nms_tile`` slow
-     - +34.99, +34.99
-     - +13.19, +13.19
+     - +33.06, +33.05
+     - +19.64, +19.64
    * - ``nms_tile`` fast
-     - +249.89, +249.89
-     - +6.78, +6.78
+     - +258.36, +258.36
+     - +6.91, +6.91
    * - ``ponderosa_nms`` slow
-     - +17.66, +17.66
-     - +19.83, +19.83
+     - +18.55, +18.55
+     - +14.96, +14.96
    * - ``ponderosa_nms`` fast
-     - +53.97, +53.97
-     - +6.38, +6.38
+     - +55.08, +55.08
+     - +7.49, +7.49
 
 Liberty models against the layouts. The top was timed with the tile's
 models and flat with the tile's netlist and SPEF, on the 1,470 paths that
@@ -136,17 +136,16 @@ pessimistic (PASS: none is optimistic over 5 ps):
      - largest gap (ps)
      - gaps over 5 ps
    * - tile boundary, every corner
-     - -1.43 (setup at ``max_score[4]``, slow)
+     - -1.83 (setup at ``max_slot[1]``, slow)
      - none
    * - tile ports
-     - -6.90 (hold at ``kept_start``, slow)
-     - ``kept_start`` hold at slow, pessimistic
+     - -7.50 (hold at ``kept_start``, slow)
+     - ``kept_start`` hold at slow and typical, pessimistic
    * - top ports
-     - -15.60 (hold at ``apb_prdata[14]``, slow)
-     - APB ports on ``pclk`` only, all pessimistic: hold of 8 to 12 ports
-       at each corner (up to 15.6 ps at slow, 10.7 at typical, 8.1 at
-       fast), setup of ``apb_prdata[0]`` and ``apb_prdata[1]`` (up to
-       11.2 ps)
+     - -15.21 (hold at ``apb_prdata[8]``, slow)
+     - all pessimistic: hold of APB ports on ``pclk`` (8 at slow, 6 at
+       typical, 4 at fast, up to 15.2 ps), setup of ``s_axis_tdata[68]``
+       (8.6 ps at slow, 5.6 at typical)
 
 Causes of the gaps over 5 ps, as far as they were found
 (``runs/top_07_port_buffers_and_extraction.rst``):
@@ -155,15 +154,16 @@ Causes of the gaps over 5 ps, as far as they were found
   up to 5.3 ps optimistic (``apb_paddr[8]``), because their first cells
   stood 90 um from the pins and the model lumps that wire into the pin.
   With a buffer at each pin no gap is optimistic.
-* The APB ports' remaining gaps are on ``pclk`` paths and pessimistic. The
-  model's earliest clock-to-output arc (``apb_prdata[14]``, slow, derates
+* The APB ports' remaining gaps are on ``pclk`` paths and pessimistic. In
+  release 1.0 the model's earliest clock-to-output arc (``apb_prdata[14]``, slow, derates
   removed) reads 361.5 ps where the routed top's earliest path reads
   377.7 ps, shorter than any path that the model's own session reports.
   laypnr warns, when it writes the model, that it leaves out path
   exceptions with ``-through`` or ``-to`` and may be too tight; the top's
   constraints bound the paths between its clocks so. The cause was not
   found. These paths have 40 ps of hold slack or more.
-* The tile's ``kept_start`` hold: cause not looked into.
+* The tile's ``kept_start`` hold and, from release 1.1, the setup of
+  ``s_axis_tdata[68]``: causes not looked into.
 
 LEF against the layout. Each level's LEF was compared with its routed DEF:
 the outline, and every pin's direction, use, layers and rectangles (218

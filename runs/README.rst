@@ -96,6 +96,24 @@ Tile
      - 0
      - 6,267
      - ``top_07_port_buffers_and_extraction.rst``
+   * - tile 8, row floorplan A (54.540 x 163.080 um, ring of 16 sites and 3 rows)
+     - whole sign-off (release 1.1)
+     - +33.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,296
+     - ``floorplan_01_row_candidates.rst``, ``signoff_03_row_before_switch.rst``
+   * - tile 8b, row floorplan B (54.486 x 163.350 um)
+     - routed
+     - +35.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,271
+     - ``floorplan_01_row_candidates.rst``
 
 Top
 ---
@@ -305,6 +323,54 @@ not read.
      - 0
      - 0
      - ``signoff_02_release_1_0.rst``
+   * - top 13a, row floorplan A, first run
+     - routed
+     - +14.5, +5.4
+     - 0
+     - not run
+     - 0
+     - 0
+     - ``floorplan_01_row_candidates.rst``
+   * - top 13b, row floorplan B
+     - global route
+     - +12.1, +5.4
+     - 0
+     - not run
+     - 0
+     -
+     - ``floorplan_01_row_candidates.rst``
+   * - top 13c, A with the loader and output formatter held at the ends
+     - global route
+     - +4.4, +3.8
+     - 0
+     - not run
+     - 0
+     -
+     - ``floorplan_01_row_candidates.rst``
+   * - top 13d, A with room kept under the north pins
+     - global route, port skew fails (55.2 ps)
+     - -16.2, +5.1
+     - 0
+     - not run
+     - 0
+     -
+     - ``floorplan_01_row_candidates.rst``
+   * - top 13e, A with the clock buffers under their pins
+     - whole sign-off, ``ir`` fails (2.20%)
+     - +11.0, +5.9
+     - 0
+     - slack passed, figures not kept (the run folder was reused)
+     - 0
+     - 0
+     - ``signoff_03_row_before_switch.rst``
+   * - top 14, 13e with M6 pairs on the tiles' mid-height and 1.5 um mesh straps
+     - whole sign-off
+     - +18.5, +4.7
+     - 0
+     - +18.5, +7.5
+     - 0
+     - 0
+     - ``signoff_03_row_before_switch.rst``
 
 Hosts and threads
 -----------------

@@ -8,65 +8,71 @@ rotated boxes. Kept boxes leave on a valid-only stream in fixed slots that
 depend only on their rank. The block is hardened in ASAP7 at 1.2 GHz as two
 levels: `nms_tile` (seven copies, 64 candidates each) under `ponderosa_nms`.
 
-This is release 1.0 of the block, at commit `527c33a`. Both levels are
-signed off: `make signoff` in a clean checkout gave SIGNOFF PASS at
-`nms_tile` and at `ponderosa_nms` in both modes at every corner, and the
-project's own checks passed on the same layouts
-(`runs/signoff_02_release_1_0.rst`). That run built both levels and ran the
-tile's whole sign-off at `ffe101c`; the top's final layout check then failed
-on the buffers that now stand at its north pins, the check was corrected in
-`527c33a`, and the run's last phase (the top's whole sign-off and the own
-checks) ran in the same build at `527c33a`, where make found every layout up
-to date. Every figure below comes from that run unless its row names
-another. Later commits change records and documents only, and `make test`
-shows that they build the same layouts (`runs/layout_hashes.txt`).
-`doc/release_1.0.rst` lists what the release holds.
+This is release 1.1 of the block, at commit `45a3f0f`: release 1.0's
+design in a smaller outline. The seven tiles stand in one row along the
+south edge under a spine along the north edge, in a die of
+397.740 x 198.720 um (79,039 um2, 17% less than release 1.0's 95,121 um2).
+Both levels are signed off: `make signoff` in a clean checkout of that
+commit gave SIGNOFF PASS at `nms_tile` and at `ponderosa_nms` in both modes
+at every corner, and the project's own checks passed on the same layouts
+(`runs/signoff_04_release_1_1.rst`). Every figure below comes from that run
+unless its row names another. `doc/release_1.1.rst` sets release 1.1 beside
+release 1.0, which is commit `527c33a`; `make FLOORPLAN=columns` builds
+release 1.0's floorplan in `build/columns`.
 
-![Routed top: tiles above and below the spine, with the SRAM macros and the top's logic in the spine, and the clock station at the north end of the middle channel](runs/pictures/ponderosa_nms_final.png)
+![Routed top: seven tiles in a row under the spine, with the SRAM macros and the top's logic in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_1.png)
 
 ## Targets and results
 
 `runs/README.rst` lists every run and its record. "Release run" is the
-whole sign-off of each level in `make signoff` (the tile's at `ffe101c`,
-the top's at `527c33a`, same layouts), and the own checks are those that
+whole sign-off of each level in `make signoff` of release 1.1
+(`runs/signoff_04_release_1_1.rst`), and the own checks are those that
 `make signoff` runs beside it on the same layouts.
 
 | target | limit | `nms_tile` | `ponderosa_nms` | run |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +35.0 ps, hold +6.8 ps (FF) | setup +17.7 ps, hold +6.4 ps (FF) | release run |
+| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.1 ps, hold +6.9 ps (FF) | setup +18.5 ps, hold +7.5 ps (FF) | release run |
 | round (kept-box spacing) | 120 cycles | | 106 | release run, bench |
 | full list, last beat to 256th box | 31,000 cycles | | 27,042 | release run, bench |
 | kept boxes at their tabled cycle | every box | | 2,286 boxes on RTL, none off the table | bench, `make latency` |
 | round turnaround | 8 cycles | | 6 | release run, goal |
-| outline (goal) | 8,931 and 95,121 um2 | 8,930.8 um2 | 95,120.8 um2 | release run, goals |
-| SLVT share | 35% | 23.0% | 13.1% | `make targets` |
-| tile utilization at start, final | 70% start | 70%, 73.5% | | `make targets` |
-| channels between tiles | 10 um | | 7.506 um | `make targets` |
-| outline ratio | 2 : 1 | 99.63 x 89.64 um | 436.014 x 218.160 um (1.9986 : 1) | `make targets` |
-| static drop | 0.4% tile, 1.6% top | 0.19% | 1.49% | release run |
-| placed cells, all levels | about 320,000 | 41,101 each | 25,532 own, 313,239 in all | release run |
-| power, func workload | | 22.2 mW | 258 mW | release run (estimates) |
-| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 52.3 ps, 0 of 56,623 pins over | `make targets` |
-| port skew (SS) | 41.65 ps | 9.5 ps | 13.0 ps | release run |
-| clock insertion, skew (SS) | | 285 ps, 18.2 ps | 528 ps, 23.0 ps | release run |
-| flat timing, both netlists | no negative slack | | setup +16.1 ps (SS), hold +6.4 ps (FF) | `make flat-timing` |
+| outline (goal) | 8,931 and 95,121 um2 | 8,894.4 um2 | 79,038.9 um2 | release run, goals |
+| die area, release 1.1 | 90,000 um2 | | 79,039 um2 | `make targets` |
+| SLVT share | 35% | 22.4% | 8.9% | `make targets` |
+| tile utilization at start, final | 70% start | 70%, 73.8% | | `make targets` |
+| channels between tiles | 10 um | | 2.004 um | `make targets` |
+| outline ratio | 2 : 1 | 54.540 x 163.080 um | 397.740 x 198.720 um (2.0015 : 1) | `make targets` |
+| static drop | 0.4% tile, 1.6% top | 0.20% | 1.50% (VSS), 1.27% (VDD) | release run |
+| placed cells, all levels | about 320,000 | 41,048 each | 19,688 own, 307,024 in all | release run |
+| power, func workload | | 22.3 mW | 258 mW | release run (estimates) |
+| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 48.5 ps | 59.7 ps, 0 of 57,653 pins over | `make targets` |
+| port skew (SS) | 41.65 ps | 7.2 ps | 11.7 ps | release run |
+| clock insertion, skew (SS) | | 282 ps, 19.0 ps | 475 ps, 21.6 ps | release run |
+| each port's own buffer at its pin | | | at most 1.8 um, scan ports too | `make targets` |
+| flat timing, both netlists | no negative slack | | setup +18.6 ps (SS), hold +6.9 ps (FF), scan paths between tiles included | `make flat-timing` |
 | lines, branches covered | 90% | 99.9%, 99.9% | 98.0%, 96.9% | release run |
 | mutants caught, all and control | 85%, 70% | 96.7%, 100% | 90%, 75% | release run |
 | DRC, LVS | clean | 0, pass | 0, pass | release run |
-| hand-off views against layouts and sign-off | | | constraints, models, LEF, SPEF pass | `make views-check` |
+| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass | `make views-check` |
 
 ## Status
 
 Closed:
 - Specification, reference model, vectors, RTL of both levels, top-level
   testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with one
-  change since, the scan entry flops (specification, RTL freeze).
+  change since, the scan entry flops (specification, RTL freeze). Release
+  1.1 changes no RTL, constraint, bench or vector.
 - `nms_tile` and `ponderosa_nms`: whole sign-off passes in both modes at
   every corner from a clean checkout (release run), and nothing is pending.
-- The clock pins' slew: a clock station (rows at the north end of the clock
-  channel with a buffer under each pin) takes every tree pin under 60 ps,
-  and the flow holds the port registers to their mean arrival
-  (`runs/top_05_clock_pins.rst`).
+- The smaller outline: one row of seven tiles under a north spine, 79,039
+  um2 against release 1.0's 95,121 um2, chosen from two candidates through
+  global routing (`runs/floorplan_01_row_candidates.rst`), with both levels'
+  whole sign-off passed on it before it became the default
+  (`runs/signoff_03_row_before_switch.rst`).
+- Every signal port of the top meets a buffer of its own at its pin, the
+  scan ports included, and each clock pin a buffer right under it, with
+  every tree pin under 60 ps and the port registers held to their mean
+  arrival.
 - One layout per commit: each stage names its corners and threads and is
   remade by the content of its inputs, so `make test`, `make signoff` and
   CI build the same layouts (`runs/flow_01_one_layout_per_commit.rst`).
@@ -74,35 +80,33 @@ Closed:
   sign-off does, and its final slack equals sign-off's within 0.1 ps at both
   levels (`runs/top_06_flow_timing.rst`,
   `runs/top_07_port_buffers_and_extraction.rst`).
-- Every timed port of the top meets a buffer of its own at its pin, except the
-  scan ports (`runs/top_07_port_buffers_and_extraction.rst`).
 - The project's own checks: equivalence of both levels' netlists, the
   four-state reset simulation, scan shift through every chain, flat timing
   across the hierarchy, the latency table, the targets above; each is seen
   failing on a bad input (`make checks-bad`).
 - Hand-off views from the signed-off layouts (`make views`): stand-alone
-  constraints that give sign-off's worst slack within 0.01 ps at every mode
-  and corner, Liberty models with no gap optimistic against the layouts,
-  each LEF equal to its routed DEF pin by pin, and the SPEF that sign-off
-  extracts (`make views-check`, `doc/views.rst`).
+  constraints, Liberty models, LEF, SPEF and GDS, each checked against the
+  layouts and the whole runs (`make views-check`, `doc/views.rst`).
 
 Open and listed:
-- The top's Liberty model reads the `pclk` ports' hold 8 to 16 ps and two
-  APB outputs' setup up to 11 ps short of the routed top: pessimistic, on
-  paths with 40 ps of hold slack or more, cause not found
-  (`doc/views.rst`). The models' power was not compared.
-- The scan ports meet their first and last cells about 90 um inside the
-  macro, since the south outer channel has no rows.
+- The top's Liberty model reads the `pclk` ports' hold up to 15.2 ps
+  (`apb_prdata[8]`, slow) and `s_axis_tdata[68]`'s setup 8.6 ps short of the
+  routed top, and the tile's model `kept_start`'s hold 7.5 ps short:
+  pessimistic, cause not found (`doc/views.rst`). The models' power was not
+  compared.
 - Static drop, power and every path through an SRAM are estimates: the SRAM
   macros count with the specification's fixed power, their timing views are
   typical only, and they have no layout, so their cells in the GDS are
-  empty.
+  empty. Sign-off's drop model draws each tile's current at the middle of
+  its supply straps, and the top's M6 straps are centred there
+  (`runs/signoff_03_row_before_switch.rst`).
 - Mutant survivors at the top change nothing at the ports; two
   `reset_active` faults show only from a random power-up state, which the
   bench does not start from (`doc/verification.rst`).
-- The plan puts the loader at the spine's west end. Held there, its wires
-  overflowed global routing, so the loader is placed freely
-  (`runs/top_01_loader_and_handshake.rst`).
+- The plan puts the loader at the spine's west end. Held there in the row
+  floorplan, its region took bank 0's slice and the clock slew there failed,
+  so the loader and the output formatter are placed freely
+  (`runs/floorplan_01_row_candidates.rst`).
 - Every figure was made on this machine; CI's layout hashes show whether
   another host builds the same layouts.
 
@@ -130,13 +134,15 @@ sign-off of both levels (`signoff run --record`, which writes
 four-state reset simulation, the latency table, scan shift simulation of
 both levels, flat timing across the hierarchy and the targets that sign-off
 does not measure. It also writes `runs/layout_hashes.txt`. On this machine
-it took 111 minutes at commit `5bdb0a7`, most of it in the two whole runs
-(the release run: 78 minutes to the tile's whole run and the own checks,
-64 for the last phase).
+it took 83 minutes for release 1.1, most of it in the two whole runs.
 `make views` writes the hand-off views into `build/views`, and `make
 views-check` times them against the routed layouts and the whole runs
 (`doc/views.rst`). `make checks-bad` shows each of the project's own checks
 failing on a bad input.
+
+`make FLOORPLAN=columns` builds release 1.0's floorplan instead, in
+`build/columns`, and its targets take the same variable; sign-off reads
+that build and the bump list `signoff/ponderosa_nms.columns.power.toml`.
 
 The project needs the installed ASAP7 platform, the synthesis, layout,
 simulation and equivalence tools, OpenROAD, OpenSTA, KLayout, Verilator,
@@ -155,5 +161,6 @@ remakes only the stages whose inputs changed.
 | `doc/verification.rst` | reference model, vectors, testbenches and the project's own checks |
 | `doc/integration.rst` | notes for chip integration |
 | `doc/views.rst` | the hand-off views and their checks |
+| `doc/release_1.1.rst` | release 1.1 beside release 1.0: what changed and what stays listed |
 | `doc/release_1.0.rst` | what release 1.0 holds and what stays listed |
 | `runs/README.rst` | the table of layout and sign-off runs, with a record of each |
