@@ -68,7 +68,22 @@ under its 60 ps target, at the loader's write gate.
 What was not run
 ----------------
 
-@@CHECKSBADRUN@@
+``make checks-bad`` ran in the same build after ``make views
+views-check``. At ``45a3f0f`` it failed at the targets' bad limits: the top's
+SLVT share (8.9%) lay under the bad limit of 10%, and a comma in the new die
+area message split make's ``$(if)`` and broke the recipe. With that test
+corrected (``eb43845``, no layout input changed), ``make checks-bad`` ran
+again in the same build at ``1be1841`` and exited 0 after 11 minutes: every
+own check failed its bad input, among them the targets' limits
+(SLVT 5%, clock slew 20 ps, die area 70,000 um2) and the row floorplan's
+layout check with bank 0's macro moved over tile 1:
+
+.. code-block:: text
+
+   targets bad limits: PASS, both levels fail the SLVT and clock slew limits, and the top its die area
+   layout check bad input, a bank over the wrong tile: PASS, the check fails it
+   flat-timing bad input, clk period cut to half: PASS, the check fails it on setup
+   views bad input, fast model at the slow corner: PASS, the check fails it as optimistic
 
 Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``,
 and every figure was made on this machine.
