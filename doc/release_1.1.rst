@@ -85,7 +85,7 @@ Release 1.0's figures are those of its release run
      - 48.5 ps, 59.7 ps
    * - port skew (SS): tile, top
      - 9.5 ps, 13.0 ps
-     - 7.2 ps, 11.7 ps
+     - 6.7 ps, 11.7 ps
    * - ``clk`` insertion at the top's port registers (SS)
      - 528 ps
      - 475 ps

@@ -16,7 +16,9 @@ Both levels are signed off: `make signoff` in a clean checkout of that
 commit gave SIGNOFF PASS at `nms_tile` and at `ponderosa_nms` in both modes
 at every corner, and the project's own checks passed on the same layouts
 (`runs/signoff_04_release_1_1.rst`). Every figure below comes from that run
-unless its row names another. `doc/release_1.1.rst` sets release 1.1 beside
+unless its row names another. Later commits change records, documents and
+the targets' bad-limit test only, and `make test` shows that they build the
+same layouts (`runs/layout_hashes.txt`). `doc/release_1.1.rst` sets release 1.1 beside
 release 1.0, which is commit `527c33a`; `make FLOORPLAN=columns` builds
 release 1.0's floorplan in `build/columns`.
 
@@ -46,7 +48,7 @@ whole sign-off of each level in `make signoff` of release 1.1
 | placed cells, all levels | about 320,000 | 41,048 each | 19,688 own, 307,024 in all | release run |
 | power, func workload | | 22.3 mW | 258 mW | release run (estimates) |
 | clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 48.5 ps | 59.7 ps, 0 of 57,653 pins over | `make targets` |
-| port skew (SS) | 41.65 ps | 7.2 ps | 11.7 ps | release run |
+| port skew (SS) | 41.65 ps | 6.7 ps | 11.7 ps | release run |
 | clock insertion, skew (SS) | | 282 ps, 19.0 ps | 475 ps, 21.6 ps | release run |
 | each port's own buffer at its pin | | | at most 1.8 um, scan ports too | `make targets` |
 | flat timing, both netlists | no negative slack | | setup +18.6 ps (SS), hold +6.9 ps (FF), scan paths between tiles included | `make flat-timing` |
