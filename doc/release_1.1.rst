@@ -134,6 +134,12 @@ those that they recorded in ``runs/signoff.csv``.
 ``make checks-bad`` shows each of the project's own checks failing on a bad
 input (``runs/signoff_04_release_1_1.rst``).
 
+CI (``.ci/run``) runs ``make test`` in a clean clone with an empty ``HOME``
+and compares the layouts that it builds with ``runs/layout_hashes.txt``. Run
+so on this machine on commit ``1be1841`` (a clean clone, an empty
+environment), it passed in 17 minutes with 30 of 30 layout files equal to
+the release run's.
+
 What stays listed
 -----------------
 

@@ -85,5 +85,12 @@ layout check with bank 0's macro moved over tile 1:
    flat-timing bad input, clk period cut to half: PASS, the check fails it on setup
    views bad input, fast model at the slow corner: PASS, the check fails it as optimistic
 
+CI as it runs (``.ci/run`` in a clean clone of ``1be1841`` with an empty
+environment) passed in 17 minutes:
+
+.. code-block:: text
+
+   LAYOUT HASHES PASS: 30 of 30 files equal to runs/layout_hashes.txt
+
 Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``,
 and every figure was made on this machine.

@@ -123,7 +123,9 @@ layout flow of both levels through detailed routing, the early sign-off of
 both placed levels, the slack, routing, placement and goal checks of both
 routed levels, the equivalence of each level's netlists to the RTL and the
 four-state reset simulation, and compares the layouts with
-`runs/layout_hashes.txt`. It takes about 25 minutes on this machine.
+`runs/layout_hashes.txt`. Run as CI runs it (`.ci/run` in a clean clone
+with an empty environment), it took 17 minutes on this machine at commit
+`1be1841`, with 30 of 30 layout files equal to the release run's.
 
 To sign off and hand over, from a clean checkout:
 
