@@ -104,7 +104,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   puts "check: chain $chain holds $length flops"
 }
-set missed [llength [dict filter $flops value 0]]
+set missed [dict size [dict filter $flops value 0]]
 if {$missed > 0} {
   lappend failures "$missed scan flops are on no chain"
 }
