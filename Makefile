@@ -7,9 +7,13 @@ include flow/common/config.mk
 TILE = nms_tile
 TOP = ponderosa_nms
 
-# Sign-off reads the layouts of the floorplan's build folder, and the top's
-# supply bumps from the committed list of that floorplan.
-POWER_SOURCES = signoff/$(TOP)$(if $(filter $(DEFAULT_FLOORPLAN),$(FLOORPLAN)),,.$(FLOORPLAN)).power.toml
+# Sign-off reads the layouts of the base's build folder, and the top's
+# supply bumps from the committed list of that base. Spares and decap leave
+# the row floorplan's bumps as they are.
+POWER_row = signoff/$(TOP).power.toml
+POWER_row_spares = signoff/$(TOP).power.toml
+POWER_columns = signoff/$(TOP).columns.power.toml
+POWER_SOURCES = $(or $(POWER_$(BASE)),$(error no bump list for the base $(BASE)))
 TILE_SIGNOFF = $(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) -D build=$(BUILD)
 TOP_SIGNOFF = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) -D power=$(POWER_SOURCES)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
@@ -136,8 +140,8 @@ targets: tile-route top-route
 # signed off to runs/layout_hashes.txt, so make test shows that it builds
 # the same layouts, and a later make signoff that its own are those.
 LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py --build $(BUILD)
-# Another floorplan than the default keeps its hashes in its build folder.
-HASH_FILE = $(if $(filter $(DEFAULT_FLOORPLAN),$(FLOORPLAN)),runs/layout_hashes.txt,$(BUILD)/layout_hashes.txt)
+# Another base than the default keeps its hashes in its build folder.
+HASH_FILE = $(if $(filter $(DEFAULT_BASE),$(BASE)),runs/layout_hashes.txt,$(BUILD)/layout_hashes.txt)
 HASH_SOURCE = the make signoff build of commit $(shell git rev-parse --short HEAD)
 .PHONY: layout-hashes check-layout-route check-layout-gds
 layout-hashes: tile-gds top-gds
@@ -149,7 +153,13 @@ check-layout-route: tile-route top-route
 check-layout-gds: tile-gds top-gds
 	$(LAYOUT_HASHES) --scope gds --check $(HASH_FILE)
 
-# Each check once on a bad input, where it must fail.
+# Each check once on a bad input, where it must fail. A base with spares
+# adds a layout without spare cluster 0 for the targets, and a spare flop
+# off its chain for the layout checks and the scan trace of both levels.
+SPARES_BAD = $(CHECK_MAKE) scripts/targets/targets.mk LEVEL=tile spares-bad \
+  && $(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top spares-bad \
+  && $(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile spare-bad \
+  && $(CHECK_MAKE) tb/scan/scan.mk LEVEL=top spare-bad
 checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
@@ -159,6 +169,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk bad
 	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top $(if $(filter row,$(FLOORPLAN)),row-bad,station-bad)
+	$(if $(filter yes,$(SPARES)),$(SPARES_BAD))
 	@mkdir -p $(BUILD)/checks
 	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' $(HASH_FILE) > $(BUILD)/checks/layout_hashes_bad.txt
 	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt

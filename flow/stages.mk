@@ -13,10 +13,14 @@ export VIEWS_DIR = $(BUILD)/$(DESIGN_NAME)/views
 export PNR_HOOK
 
 # The layout picture and the abstract are no inputs of any stage; the
-# extraction is an input of the finish stage alone.
-FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/extract.tcl,$(wildcard flow/common/*.tcl)) \
+# extraction is an input of the finish stage alone. The spare and decap
+# scripts and settings are inputs only of a base with spares.
+SPARE_FILES = flow/common/spares.tcl flow/common/decap.tcl flow/common/spares.mk
+FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/extract.tcl $(SPARE_FILES), \
+  $(wildcard flow/common/*.tcl)) \
   flow/common/config.mk flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan_$(FLOORPLAN).mk \
-  $(wildcard flow/common/floorplan_$(FLOORPLAN).mk) tools/tools.mk $(PNR_HOOK)
+  $(wildcard flow/common/floorplan_$(FLOORPLAN).mk) tools/tools.mk $(PNR_HOOK) \
+  $(if $(filter yes,$(SPARES)),$(SPARE_FILES))
 
 # CONTENT KEYS
 # A step is remade when the content of its inputs changes, not their dates,
@@ -45,7 +49,7 @@ FORCE:
 # Every layout stage loads both, since hold is repaired at the fast corner and
 # placement's repairs see it too.
 STAGE_CORNERS = $(TREE_CORNERS)
-STAGE_SETTINGS = CORNERS=$(STAGE_CORNERS) threads=$(FLOW_THREADS)
+STAGE_SETTINGS = CORNERS=$(STAGE_CORNERS) threads=$(FLOW_THREADS)$(if $(filter yes,$(SPARES)), spares=yes)
 
 .PHONY: synth floorplan place picture abstract cts route gds
 synth: $(SYNTH_NETLIST)
@@ -83,7 +87,17 @@ $(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_INPUT
 $(eval $(call stage,2_2_pdn,$(RESULTS_DIR)/2_1_floorplan.odb,pdn))
 $(eval $(call stage,2_3_scan_swap,$(RESULTS_DIR)/2_2_pdn.odb,scan_swap))
 $(eval $(call stage,3_1_global_place,$(RESULTS_DIR)/2_3_scan_swap.odb $(PLACE_INPUTS),global_place))
-$(eval $(call stage,3_2_scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb,scan_stitch))
+
+# SPARE CELLS
+# With spares, their stage stands between global placement and the stitch,
+# which then reads its database.
+ifeq ($(SPARES),yes)
+$(eval $(call stage,3_2_spares,$(RESULTS_DIR)/3_1_global_place.odb,spares))
+export STITCH_SOURCE = 3_2_spares
+else
+export STITCH_SOURCE = 3_1_global_place
+endif
+$(eval $(call stage,3_2_scan_stitch,$(RESULTS_DIR)/$(STITCH_SOURCE).odb,scan_stitch))
 $(eval $(call stage,3_3_place,$(RESULTS_DIR)/3_2_scan_stitch.odb,place))
 
 # CLOCK TREE AND ROUTING
@@ -172,3 +186,24 @@ $(REPORTS_DIR)/5_1_candidate.txt: $(RESULTS_DIR)/5_1_global_route.odb $(REPORTS_
 	CORNERS="slow fast" $(PNR) scripts/floorplan/candidate.tcl > $(LOG_DIR)/5_1_candidate.log 2>&1 \
 	|| (tail -30 $(LOG_DIR)/5_1_candidate.log; exit 1)
 	grep "^candidate\|drop" $(LOG_DIR)/5_1_candidate.log > $@
+
+# STAGE FIGURES
+# Slack, and from global route the clock slews, of the placed and the
+# global-routed layout (scripts/compare/stage_figures.tcl), for comparing
+# two builds of a floorplan, and the global router's congestion.
+FIGURES_TOP_LAYER = $(or $(TOP_ROUTING_LAYER),$(MAX_ROUTING_LAYER))
+.PHONY: figures
+figures: $(REPORTS_DIR)/stage_figures.txt
+$(REPORTS_DIR)/stage_figures.txt: $(RESULTS_DIR)/3_3_place.odb $(RESULTS_DIR)/5_1_global_route.odb \
+  scripts/compare/stage_figures.tcl
+	rm -f $@.new
+	for stage in 3_3_place 5_1_global_route; do \
+	  FIGURES_STAGE=$$stage FIGURES_TOP_LAYER=$(FIGURES_TOP_LAYER) LEVEL=$(LEVEL) CORNERS="slow fast" \
+	  $(PNR) scripts/compare/stage_figures.tcl > $(LOG_DIR)/figures_$$stage.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/figures_$$stage.log; exit 1; }; \
+	  grep "^figures" $(LOG_DIR)/figures_$$stage.log >> $@.new; \
+	done
+	grep "GRT-9010" $(LOG_DIR)/5_1_global_route.log | sed 's/^/figures 5_1_global_route: /' >> $@.new
+	echo "figures 5_1_global_route: $$(grep -c '^violation type' $(REPORTS_DIR)/5_1_congestion.rpt) congestion entries in the last report" >> $@.new
+	mv $@.new $@
+	@cat $@

@@ -1,13 +1,28 @@
 # FLOORPLAN
-# The flow builds one of two floorplans of the top and its tile, each in a
-# build folder of its own: the default in build, any other in
-# build/FLOORPLAN. row is release 1.1's, one row of tall tiles under a spine
-# along the north edge; columns is release 1.0's, four columns of two tiles
-# about a spine across the middle. Each level's settings for a floorplan are
-# in flow/LEVEL/floorplan_FLOORPLAN.mk.
+# The flow builds one of two floorplans of the top and its tile. row is
+# release 1.1's, one row of tall tiles under a spine along the north edge;
+# columns is release 1.0's, four columns of two tiles about a spine across
+# the middle. Each level's settings for a floorplan are in
+# flow/LEVEL/floorplan_FLOORPLAN.mk.
 DEFAULT_FLOORPLAN = row
 export FLOORPLAN ?= $(DEFAULT_FLOORPLAN)
-export BUILD ?= $(if $(filter $(DEFAULT_FLOORPLAN),$(FLOORPLAN)),build,build/$(FLOORPLAN))
+
+# SPARES
+# With SPARES=yes the flow puts clusters of spare cells on a grid after
+# global placement and decap cells into the rows' gaps before detailed
+# routing, in both levels (flow/common/spares.mk): release 1.2's base.
+# Without them it builds release 1.1's.
+DEFAULT_SPARES = no
+export SPARES ?= $(DEFAULT_SPARES)
+
+# BASE AND BUILD FOLDER
+# The floorplan and the spare setting name the base. The default base builds
+# in build, any other in build/BASE. The base also picks the layout hash
+# file, the bump list and the bad inputs (Makefile).
+base_name = $(1)$(if $(filter yes,$(2)),_spares)
+DEFAULT_BASE = $(call base_name,$(DEFAULT_FLOORPLAN),$(DEFAULT_SPARES))
+export BASE = $(call base_name,$(FLOORPLAN),$(SPARES))
+export BUILD ?= $(if $(filter $(DEFAULT_BASE),$(BASE)),build,build/$(BASE))
 
 # PLATFORM
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -35,3 +50,7 @@ export SCAN_PLAIN_FLOPS =
 
 # RUN
 export NUM_CORES = $(FLOW_THREADS)
+
+ifeq ($(SPARES),yes)
+include flow/common/spares.mk
+endif

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_db $::env(RESULTS_DIR)/$::env(STITCH_SOURCE).odb
 source flow/common/libraries.tcl
 source flow/common/scan_chain.tcl
 
