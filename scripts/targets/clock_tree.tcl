@@ -19,30 +19,35 @@ set registers {}
 foreach pin [all_registers -clock_pins] {
   dict set registers [get_full_name $pin] 1
 }
-set queue {}
-foreach clock [all_clocks] {
-  lappend queue {*}[get_property $clock sources]
-}
 set seen {}
 set tree {}
-while {[llength $queue] > 0} {
-  set pin [lindex $queue end]
-  set queue [lreplace $queue end end]
-  set name [get_full_name $pin]
-  if {[dict exists $seen $name]} {
-    continue
-  }
-  dict set seen $name 1
-  lappend tree $pin
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      set next [[$edges next] to_pin]
-      if {[sta::is_clock $next]} {
-        lappend queue $next
-      }
+set reached {}
+foreach clock [all_clocks] {
+  set queue [get_property $clock sources]
+  set walked {}
+  while {[llength $queue] > 0} {
+    set pin [lindex $queue end]
+    set queue [lreplace $queue end end]
+    set name [get_full_name $pin]
+    if {[dict exists $walked $name]} {
+      continue
     }
-    $edges finish
+    dict set walked $name 1
+    dict lappend reached $name [get_name $clock]
+    if {![dict exists $seen $name]} {
+      dict set seen $name 1
+      lappend tree $pin
+    }
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set next [[$edges next] to_pin]
+        if {[sta::is_clock $next]} {
+          lappend queue $next
+        }
+      }
+      $edges finish
+    }
   }
 }
 
@@ -73,5 +78,14 @@ foreach pin $tree {
 set file [open $dir/slews.txt w]
 foreach row [lsort -real -decreasing -index 0 $rows] {
   puts $file [format "%.2f %s %s" {*}$row]
+}
+close $file
+
+# SPARE FLOPS
+# The clocks whose trees reach each spare flop's clock pin.
+set file [open $dir/spares.txt w]
+foreach inst [get_cells -hierarchical spare_*_flop] {
+  set name [get_full_name $inst]/CLK
+  puts $file "$name [expr {[dict exists $reached $name] ? [join [dict get $reached $name] ,] : {none}}]"
 }
 close $file

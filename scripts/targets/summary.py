@@ -83,6 +83,36 @@ def layout(design, path, channel_max, ratio, area_max):
     return lines
 
 
+# SPARE CELLS
+def spares(design, path, clocks_path, pclk_min):
+    """The spare check's lines (scripts/targets/spares.py), and the clocks
+    that reach the level's own spare flops in a clock tree session."""
+    text = read(path)
+    lines = [line for line in text.splitlines() if line.startswith(f"{design} spare")]
+    if not any(line.startswith(f"{design} spares checked: ") for line in lines):
+        raise Unreadable(f"{path} has no verdict of the spare check")
+    clusters = re.search(rf"^{design} spares: (\d+) clusters", text, re.M)
+    if not clusters:
+        raise Unreadable(f"{path} has no cluster count")
+    own = {}
+    for line in read(clocks_path).splitlines():
+        match = re.fullmatch(r"(\S+)/CLK (\S+)", line)
+        if not match:
+            raise Unreadable(f"{clocks_path}: unexpected line '{line}'")
+        if "/" not in match.group(1):
+            own[match.group(1)] = match.group(2)
+    count = int(clusters.group(1))
+    unclocked = sorted(name for name, clock in own.items() if clock not in ("clk", "pclk"))
+    on_pclk = sum(1 for clock in own.values() if clock == "pclk")
+    passed = len(own) == count and not unclocked and on_pclk >= pclk_min
+    lines.append(f"{design} spare flops clocked: {len(own)} of {count} clusters' flops on a tree, "
+                 f"{len(own) - on_pclk - len(unclocked)} on clk and {on_pclk} on pclk (at least {pclk_min}): "
+                 f"{verdict(passed)}")
+    lines.extend(f"{design} spare flop on no single clock: {name} {own[name]}" for name in unclocked[:10])
+    # The spare check's own verdict line is counted by its items above.
+    return [line for line in lines if not line.startswith(f"{design} spares checked: ")]
+
+
 # CLOCK TREE
 def clock_blocks(text):
     blocks = re.split(r"^Clock (\S+)$", text, flags=re.M)
@@ -166,6 +196,9 @@ def main():
     parser.add_argument("--area-max", type=float, help="largest die area in um2")
     parser.add_argument("--clock", action="append", default=[], help="CORNER=FOLDER of a clock tree session")
     parser.add_argument("--slew-max", type=float, required=True, help="largest clock slew in ps")
+    parser.add_argument("--spares", help="output of the spare check (scripts/targets/spares.py)")
+    parser.add_argument("--spare-clocks", help="the clocks of the spare flops from a clock tree session")
+    parser.add_argument("--pclk-spares", type=int, default=0, help="fewest spare flops on pclk")
     args = parser.parse_args()
     if not args.clock:
         parser.error("no clock tree session given")
@@ -175,6 +208,8 @@ def main():
         steps.append(lambda: utilization(args.design, args.utilization, args.utilization_max))
     if args.layout:
         steps.append(lambda: layout(args.design, args.layout, args.channel_max, args.ratio, args.area_max))
+    if args.spares:
+        steps.append(lambda: spares(args.design, args.spares, args.spare_clocks, args.pclk_spares))
     inputs = {}
 
     def tree(corner, folder):

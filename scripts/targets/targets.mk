@@ -16,7 +16,7 @@ LEVEL_DIR = $(CHECK_DIR)/$(DESIGN_NAME)
 RESULTS_DIR = $(RESULTS_ROOT)/$(DESIGN_NAME)/results
 TIMING_CORNERS = slow typical fast
 
-.PHONY: targets level bad station-bad row-bad
+.PHONY: targets level bad station-bad row-bad spares-bad
 
 # LAYOUT
 # The final tile may fill up to 80% of its core. The top's layout check
@@ -73,12 +73,29 @@ $(BLOCK_RESULTS)/%:
 	@exit 1
 endif
 
+# SPARE CELLS
+# A base with spares: the clusters of the spare stage against the final
+# layout (count, contents, place, reach), and the clocks of the level's own
+# spare flops from the slow corner's session.
+ifeq ($(SPARES),yes)
+SPARE_LEFS = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+spare_check = python3 scripts/targets/spares.py --design $(DESIGN_NAME) --stage $(1) --final $(2) \
+  --cluster "$(SPARE_CLUSTER)" --flavours "L R" --reach $(SPARE_REACH) $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+$(LEVEL_DIR)/spares.txt: $(RESULTS_DIR)/3_2_spares.def $(RESULTS_DIR)/6_final.def scripts/targets/spares.py
+	@mkdir -p $(@D)
+	$(call spare_check,$(RESULTS_DIR)/3_2_spares.def,$(RESULTS_DIR)/6_final.def) > $@.new || true
+	mv $@.new $@
+SPARE_FIGURES = $(LEVEL_DIR)/spares.txt
+SPARE_ARGS = --spares $(LEVEL_DIR)/spares.txt --spare-clocks $(LEVEL_DIR)/slow/spares.txt \
+  --pclk-spares $(if $(filter top,$(LEVEL)),$(SPARE_PCLK_CLUSTERS),0)
+endif
+
 # LEVEL VERDICT
 # The limits apply here, so a run with other limits measures nothing again.
-level: $(LEVEL_DIR)/$(LAYOUT_FIGURES).txt $(foreach corner,$(TIMING_CORNERS),$(LEVEL_DIR)/$(corner)/session.done)
+level: $(LEVEL_DIR)/$(LAYOUT_FIGURES).txt $(foreach corner,$(TIMING_CORNERS),$(LEVEL_DIR)/$(corner)/session.done) $(SPARE_FIGURES)
 	@mkdir -p $(VERDICT_DIR)
 	python3 scripts/targets/summary.py --design $(DESIGN_NAME) --out $(VERDICT_DIR)/$(LEVEL).txt \
-	--netlist $(RESULTS_DIR)/6_final.v --slvt-limit $(SLVT_LIMIT) --slew-max $(CTS_MAX_SLEW) \
+	--netlist $(RESULTS_DIR)/6_final.v --slvt-limit $(SLVT_LIMIT) --slew-max $(CTS_MAX_SLEW) $(SPARE_ARGS) \
 	$(foreach corner,$(TIMING_CORNERS),--clock $(corner)=$(LEVEL_DIR)/$(corner)) \
 	$(if $(filter top,$(LEVEL)),--layout $(LEVEL_DIR)/layout.txt --channel-max $(TILE_CHANNEL_MAX) --ratio $(DIE_RATIO) \
 	$(if $(TARGET_AREA_MAX),--area-max $(TARGET_AREA_MAX)), \
@@ -146,4 +163,19 @@ row-bad: $(ROW_BAD_DEF) scripts/targets/row_bad.py $(LAYOUT_CHECK) scripts/layou
 	  echo "layout check bad input, a bank over the wrong tile: PASS, the check fails it"; \
 	else \
 	  echo "layout check bad input, a bank over the wrong tile: FAIL, the check did not fail it (exit $$status)"; exit 1; \
+	fi
+
+# The spare check on a copy of the final DEF without cluster 0, where the
+# kept cells and the reach must fail.
+spares-bad: $(RESULTS_DIR)/3_2_spares.def $(RESULTS_DIR)/6_final.def scripts/targets/spares.py
+	@test "$(SPARES)" = yes || { echo "spare check bad input: FAIL, SPARES is $(SPARES), not yes"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/bad
+	grep -v '^ *- spare_0_' $(RESULTS_DIR)/6_final.def > $(CHECK_DIR)/bad/$(DESIGN_NAME)_no_cluster.def
+	@$(call spare_check,$(RESULTS_DIR)/3_2_spares.def,$(CHECK_DIR)/bad/$(DESIGN_NAME)_no_cluster.def) \
+	  > $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt; status=$$?; cat $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt; \
+	if [ $$status -ne 0 ] && grep -q "spares kept: .*: FAIL" $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt \
+	  && grep -q "spare reach: .*: FAIL" $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt; then \
+	  echo "spare check bad input, $(DESIGN_NAME) without cluster 0: PASS, the kept cells and the reach fail"; \
+	else \
+	  echo "spare check bad input, $(DESIGN_NAME) without cluster 0: FAIL, the check did not fail both (exit $$status)"; exit 1; \
 	fi

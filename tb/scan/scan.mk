@@ -24,7 +24,7 @@ BLOCK_FILES = $(BLOCK_DIR)/sim.v $(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/models
 TRACE_BLOCKS = --block $(TILE_NAME)=$(BLOCK_DIR)/chains.json
 endif
 
-.PHONY: scan bad blocks
+.PHONY: scan bad blocks spare-bad
 .NOTINTERMEDIATE:
 
 blocks:
@@ -100,3 +100,36 @@ bad: $(CHECK_DIR)/cut/netlist.v $(CHECK_DIR)/gate/sim.v $(CHECK_DIR)/gate/$(DESI
 .PHONY: gate-run
 gate-run:
 	$(call scan_run,$(CHECK_DIR)/gate, with the gate's test enable tied low)
+
+# SPARE FLOP OFF ITS CHAIN
+# A base with spares: a copy of the placed layout with spare cluster 0's flop
+# taken off its chain, which the level's layout check and the chain trace of
+# the scan simulation must both fail as a scan flop on no chain.
+SPARE_DIR = $(CHECK_DIR)/spare
+$(SPARE_DIR)/3_3_place.def: $(LAYOUT) tb/scan/spare_off_chain.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$< BAD_DEF=$@ $(OPENROAD) tb/scan/spare_off_chain.tcl > $(@D)/off_chain.log 2>&1 \
+	|| (tail -20 $(@D)/off_chain.log; exit 1)
+	@grep "^spare_off_chain" $(@D)/off_chain.log
+
+$(SPARE_DIR)/netlist.v: $(SPARE_DIR)/3_3_place.def scripts/equiv/write_netlist.tcl
+	NETLIST_DEF=$< NETLIST_FILE=$@ $(OPENROAD) scripts/equiv/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	|| (tail -20 $(@D)/netlist.log; exit 1)
+
+spare-bad: $(SPARE_DIR)/3_3_place.def $(SPARE_DIR)/netlist.v blocks
+	@test "$(SPARES)" = yes || { echo "scan bad input, a spare flop off its chain: FAIL, SPARES is $(SPARES), not yes"; exit 1; }
+	@CHECK_DEF=$(SPARE_DIR)/3_3_place.def $(OPENROAD) $(LAYOUT_CHECK) > $(SPARE_DIR)/layout_check.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep "scan flops are on no chain" $(SPARE_DIR)/layout_check.log; then \
+	  echo "layout check $(DESIGN_NAME) bad input, a spare flop off its chain: PASS, the check fails it"; \
+	else \
+	  grep "^check" $(SPARE_DIR)/layout_check.log; \
+	  echo "layout check $(DESIGN_NAME) bad input, a spare flop off its chain: FAIL, the check did not fail it (exit $$status)"; exit 1; \
+	fi
+	@if python3 tb/scan/scan_chains.py --top $(DESIGN_NAME) --chains $(SCAN_CHAINS) $(TRACE_BLOCKS) \
+	  $(SPARE_DIR)/netlist.v $(SPARE_DIR)/chains.svh > $(SPARE_DIR)/trace.log 2>&1; then \
+	  echo "scan-sim $(DESIGN_NAME) bad input, a spare flop off its chain: FAIL, the trace passed it"; exit 1; \
+	elif grep "on no chain" $(SPARE_DIR)/trace.log; then \
+	  echo "scan-sim $(DESIGN_NAME) bad input, a spare flop off its chain: PASS, the trace fails it"; \
+	else \
+	  tail -5 $(SPARE_DIR)/trace.log; echo "scan-sim $(DESIGN_NAME) bad input, a spare flop off its chain: FAIL, the trace failed otherwise"; exit 1; \
+	fi
