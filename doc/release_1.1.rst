@@ -28,7 +28,7 @@ in ``runs/floorplan_01_row_candidates.rst``):
   stream. Every port meets its own buffer at its pin, the scan ports too, and
   each clock pin a ``BUFx12f`` right under it, so there is no clock station.
 * The power grid's M6 pairs are centred on the tiles' mid-height, and the
-  M8 and M9 mesh straps are 1.6 um wide (1.0: 1.2 um) on the same centres
+  M8 and M9 mesh straps are 1.5 um wide (1.0: 1.2 um) on the same centres
   (``runs/signoff_03_row_before_switch.rst``).
 * The flow builds either floorplan: ``make`` builds release 1.1's (row) in
   ``build``, and ``make FLOORPLAN=columns`` release 1.0's in
