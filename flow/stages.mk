@@ -207,3 +207,14 @@ $(REPORTS_DIR)/stage_figures.txt: $(RESULTS_DIR)/3_3_place.odb $(RESULTS_DIR)/5_
 	echo "figures 5_1_global_route: $$(grep -c '^violation type' $(REPORTS_DIR)/5_1_congestion.rpt) congestion entries in the last report" >> $@.new
 	mv $@.new $@
 	@cat $@
+
+# SPARE GRID PICTURE
+# The clusters of the spare stage and their reach
+# (scripts/compare/spare_picture.py); the top's shows the spine.
+.PHONY: spare-picture
+spare-picture: $(REPORTS_DIR)/3_2_spares.png
+$(REPORTS_DIR)/3_2_spares.png: $(RESULTS_DIR)/3_2_spares.odb scripts/compare/spare_picture.py scripts/targets/spares.py
+	python3 scripts/compare/spare_picture.py --def $(RESULTS_DIR)/3_2_spares.def --reach $(SPARE_REACH) \
+	$(foreach vt,$(ASAP7_VTS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) \
+	$(if $(filter top,$(LEVEL)),--width 900 --from-y 125,--width 300) \
+	--title "$(DESIGN_NAME): spare clusters (red on clk, blue on pclk), $(SPARE_REACH) um reach" --out $@

@@ -100,6 +100,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     dict set flops $name 1
     incr length
+    if {[string match spare_*_flop $name]} {
+      puts "check: spare flop $name on chain $chain, flop $length"
+    }
     set net [[$object findITerm QN] getNet]
   }
   puts "check: chain $chain holds $length flops"

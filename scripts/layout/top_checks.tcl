@@ -185,6 +185,9 @@ proc check_scan_chains {block tiles} {
       dict set flops $name 1
       incr length
       set last $name
+      if {[string match spare_*_flop $name]} {
+        puts "check: spare flop $name on chain $chain, top flop $length, clock $flop_clock"
+      }
       set net [[$object findITerm QN] getNet]
     }
     if {[string match $::env(FIRST_STAGES) $last]} {
