@@ -284,3 +284,86 @@ is ``make signoff`` of the closing commit.
        changes.
      - ``runs/signoff_03_row_before_switch.rst``
      - passes (SIGNOFF PASS at both levels; row runs)
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2, spare cells and decap in the base layers of both
+levels with no change of function, was reviewed in the same way against
+release 1.1's scripts and records. "Base runs" are the runs of the base with
+spares, ``make SPARES=yes`` in ``build/row_spares``, before it becomes the
+default (``runs/spares_01_base.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Q1
+     - A spare scan flop with every input tied and no output used stands
+       on no chain, so the layout checks and the scan simulation stop with
+       "scan flops are on no chain"; made before stitching, the tile's
+       stitch puts it on a chain whose clock is tied, and the top's stitch
+       stops on a flop clocked from nothing.
+     - serious
+     - Spare flops are clocked by the tree of their region (``clk``, or
+       ``pclk`` for the two clusters beside the APB registers) and stitched
+       like any scan flop; only the data input is tied.
+     - both levels' placement checks (each spare flop's chain and clock),
+       ``make scan-sim-tile``, ``make scan-sim-top``, the targets' spare
+       flop clocks, and the bad input ``spare-bad`` of both levels (spare
+       cluster 0's flop off its chain)
+     - passes (base runs: 10 spare flops on chains 0 and 2 of each tile,
+       17 at the top, 15 on ``clk`` chains and 2 on chain 4 of ``pclk``;
+       scan shift of 7,128 and 53,373 flops; the bad input fails the
+       layout check and the scan trace at both levels)
+   * - Q2
+     - Decap put into the free sites at placement takes the tile over its
+       78% placed utilization, leaves no room for the tree's and repair's
+       buffers, and reaches the netlists for equivalence and scan
+       simulation, whose cell models have no decap; a decap-only fill stops
+       on gaps that no decap fits and beside SLVT cells.
+     - serious
+     - One fill pass after the last detailed placement, before detailed
+       routing: decap of every flavour, largest first, ahead of fillers of
+       every flavour; decap left out of the logic netlists. Spares are
+       judged at placement, decap at detailed routing.
+     - the route logs of both levels (decap count, no placement error), the
+       placement figures of the base against release 1.1's, ``make equiv``,
+       the scan simulations, ``routing`` and ``drc``
+     - passes (base runs: 12,446 decap cells a tile and 23,343 at the
+       top, no marker after detailed routing at either level; equivalence
+       and scan pass on the placed netlists)
+   * - Q3
+     - ``dont_touch`` on every spare stops the tree builder on the flops,
+       and a spare flop on the tree must have its clock pin connected by
+       it.
+     - serious
+     - "Kept" means the same master and place in the final database, with
+       fixed placement status; ``dont_touch`` on gates and ties only.
+     - the tree stage of both levels, and the targets' comparison of each
+       spare's master and place between the spare stage and the final
+       layout
+     - passes (base runs: 130 of 130 spare cells a tile and 221 of 221 at
+       the top kept; every spare flop on its clock's tree)
+   * - Q4
+     - A new setting that leaves the build folder, the layout hash file,
+       the bump list and the bad-input choice on ``FLOORPLAN`` alone writes
+       the new base's hashes over release 1.1's, so the next landing's CI
+       fails, and runs a bad input whose check the base lacks.
+     - serious
+     - The floorplan and ``SPARES`` name the base, and all four follow the
+       base (``flow/common/config.mk``, ``Makefile``); the runs of the new
+       base before the switch write nothing under ``runs/``.
+     - a full rebuild of the default after the change with release 1.1's
+       hashes, a landing between the base runs and the switch that passes
+       CI with release 1.1's hashes, and ``make checks-bad`` with the new
+       default
+     - in part: the default rebuilt at ``807c1af``'s flow gave 30 of 30
+       route-scope hashes equal to release 1.1's; the landing and
+       ``make checks-bad`` with the new default are still to come

@@ -303,6 +303,146 @@ is high for shift and low for capture and function, and it opens the 15
 clock gates of the top in shift. No chain ends on the first stage of a
 synchronizer.
 
+Spare cells
+-----------
+
+Release 1.1's rows hold no spare cell and no decap. The flow builds a base
+with both, ``make SPARES=yes`` (in ``build/row_spares`` while release 1.1
+is the default), with the same outline, pins, grid, function and
+constraints. The figures in this section are those of that base's build at
+commit ``bc2228c`` and its checks (``runs/spares_01_base.rst``).
+
+Every cluster holds the same 13 cells, all RVT, in two abutting rows
+(``SPARE_CLUSTER`` in ``flow/common/spares.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+     - inputs
+   * - lower
+     - ``SDFHx1`` (``flop``), ``BUFx2`` (``buf``), two ``INVx2``
+       (``inv0``, ``inv1``), ``TIELOx1`` (``tielo``), ``TIEHIx1``
+       (``tiehi``)
+     - the flop's D and the buffer's and inverters' inputs on the low tie
+   * - upper
+     - two ``NAND2x1`` (``nand0``, ``nand1``), two ``NOR2x1`` (``nor0``,
+       ``nor1``), ``AOI22x1`` (``aoi``), ``OAI22x1`` (``oai``),
+       ``XOR2x1`` (``xor``)
+     - NAND2 and AOI22 inputs on the low tie; NOR2, OAI22 and XOR2 inputs
+       on the high tie
+
+That is enough for a one-bit register with a set and clear decode and an
+input of a read multiplexer. Each cell is named ``spare_K_ROLE`` (``K`` the
+cluster's number), is placed FIXED by the spare stage right after global
+placement and keeps its master and place to the final layout. The gates and
+the tie cells and their nets are ``dont_touch``; no gate output drives
+anything. The flop is not ``dont_touch``, so that the tree builder reaches
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - clusters, cells, area
+     - reach (limit 30 um)
+   * - ``nms_tile``
+     - 2 columns x 5 rows at the centres of ten equal parts of the core,
+       x = 12.6 and 39.0 um, y = 16.7, 48.9, 81.3, 113.7, 145.8 um
+     - 10, 130, 14.6 um2 a tile
+     - 27.5 um (at the core's south-west corner)
+   * - ``ponderosa_nms``
+     - two lines in the spine's full-width bands, rows 3 and 4 in from its
+       south edge (y = 163.9 um, 8 clusters at the middles of eight equal
+       parts of the width) and from its north edge (y = 197.4 um, 9
+       clusters at the borders of the parts and at both ends)
+     - 17, 221, 24.8 um2
+     - 28.1 um (in the spine's south rows at x = 49.4 um)
+
+The reach is the largest distance, along x plus y, from any standard-cell
+site of the level to the nearest complete cluster; ``make targets`` measures
+it on the final layout, with each spare's master and place against the spare
+stage's.
+
+.. image:: ../runs/pictures/spares_nms_tile.png
+   :alt: The tile's ten spare clusters and the outline of the sites within 30 um of each
+
+.. image:: ../runs/pictures/spares_ponderosa_nms.png
+   :alt: The top's spine with its seventeen spare clusters, two of them on pclk
+
+Clock and chain of each spare flop (the placed layouts' checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - clock
+     - chain
+   * - ``nms_tile``
+     - 0 to 4 (west column)
+     - ``clk``
+     - chain 0, among the tile's own flops
+   * - ``nms_tile``
+     - 5 to 9 (east column)
+     - ``clk``
+     - chain 2
+   * - ``ponderosa_nms``
+     - 0 to 7 (south line)
+     - ``clk``
+     - chain 0, after the tiles
+   * - ``ponderosa_nms``
+     - 8, 9, 10, 13 to 16 (north line)
+     - ``clk``
+     - chain 3, after the tiles
+   * - ``ponderosa_nms``
+     - 11 and 12, either side of the APB registers (x = 149.4 and 198.9 um)
+     - ``pclk``
+     - chain 4
+
+Each flop's clock pin is a leaf of its clock's tree, balanced with the
+registers around it, and its scan enable and scan input are on the chain
+like any other flop's, so the chains above hold 10 more flops in each
+tile and 17 more at the top than release 1.1's.
+
+A change carried by metal alone, once the base layers are made:
+
+* A new register uses a spare flop: its D pin leaves the low tie for the
+  new logic, and its QN, which already feeds the next flop's scan input,
+  also drives the new loads (SDFH has only QN; a spare inverter gives the
+  true value). Clock, scan enable and scan input stay as they are.
+* A gate's inputs leave their tie for the new nets, and its output, which
+  drives nothing, is routed to its loads.
+* The tile's signal routing uses M2 to M5 and its supply straps M5; a
+  change inside the tile may use M1 to M5 away from the straps. The top's
+  signal routing uses M2 to M7 over M6 and M7 supply straps, and M8 and M9
+  are the supply mesh; a change at the top may use M1 to M7 away from the
+  straps. M8 and M9 stay as they are at both levels.
+
+Decap: the last fill before detailed routing puts decap cells of every
+flavour, largest first, into every gap that one fits, ahead of fillers. The
+kit gives them no Liberty view, so no power figure counts them, and the
+netlists for equivalence and the scan simulation leave them out with the
+fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - area
+     - flavours (cells)
+   * - ``nms_tile``
+     - 12,446 a tile
+     - 1,911 um2 a tile
+     - RVT 7,049, LVT 3,479, SLVT 1,918
+   * - ``ponderosa_nms`` (the spine)
+     - 23,343
+     - 5,805 um2
+     - RVT 13,309, LVT 7,940, SLVT 2,094
+
 Kept-box slots
 --------------
 

@@ -114,6 +114,15 @@ Tile
      - 0
      - 6,271
      - ``floorplan_01_row_candidates.rst``
+   * - tile 9, tile 8 with spare cells and decap (``SPARES=yes``)
+     - whole sign-off (before the switch)
+     - +33.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 6,295
+     - ``spares_01_base.rst``
 
 Top
 ---
@@ -371,6 +380,22 @@ not read.
      - 0
      - 0
      - ``signoff_03_row_before_switch.rst``
+   * - top 15, top 14 with spare cells and decap on tile 9 (``SPARES=yes``)
+     - whole sign-off (before the switch)
+     - +40.4, +7.4
+     - 0
+     - +46.5, +7.8
+     - 0
+     - 0
+     - ``spares_01_base.rst``
+   * - top 15x, top 14 without spares on tile 9
+     - global route
+     - +7.6, +6.3
+     - 0
+     -
+     - 0
+     -
+     - ``spares_01_base.rst``
 
 Hosts and threads
 -----------------

@@ -90,6 +90,13 @@ Closed:
   constraints, Liberty models, LEF, SPEF and GDS, each checked against the
   layouts and the whole runs (`make views-check`, `doc/views.rst`).
 
+In progress, release 1.2 (spare cells and decap in the base layers of
+both levels): the base is built by `make SPARES=yes` and was signed off at
+both levels before it becomes the default, with the project's own checks
+passing on it (`runs/spares_01_base.rst`, from commit `807c1af`'s
+layouts). The default is still release 1.1, whose layouts the flow still
+builds (`runs/layout_hashes.txt`).
+
 Open and listed:
 - The top's Liberty model reads the `pclk` ports' hold up to 15.2 ps
   (`apb_prdata[8]`, slow) and `s_axis_tdata[68]`'s setup 8.6 ps short of the
@@ -147,6 +154,12 @@ failing on a bad input.
 `make FLOORPLAN=columns` builds release 1.0's floorplan instead, in
 `build/columns`, and its targets take the same variable; sign-off reads
 that build and the bump list `signoff/ponderosa_nms.columns.power.toml`.
+`make SPARES=yes` builds the base of release 1.2, release 1.1's layout
+with spare cells and decap in the rows (`doc/integration.rst`, Spare
+cells), in `build/row_spares`, with the same bump list as release 1.1 and
+bad inputs of its own for `make checks-bad`. The floorplan and `SPARES`
+together name the base, and the build folder, the layout hash file, the
+bump list and the bad inputs follow it (`flow/common/config.mk`).
 
 The project needs the installed ASAP7 platform, the synthesis, layout,
 simulation and equivalence tools, OpenROAD, OpenSTA, KLayout, Verilator,
