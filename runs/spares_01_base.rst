@@ -347,9 +347,39 @@ the drive are not what limits it. In the base with spares the tree came
 out otherwise: the loader's gate reads 44.6 ps and the worst tree pin is
 ``g_bank[3].u_bank.u_memory_gate.u_icg/CLK`` at 52.4 ps.
 
+Views and bad inputs on the base
+--------------------------------
+
+``make SPARES=yes views views-check`` in the same build:
+
+.. code-block:: text
+
+   views-check sdc: PASS, 12 sessions, tolerance 5 ps against sign-off and 0.1 ps between handed-over and committed constraints
+   views-check models: PASS, 6 boundary and 12 port comparisons, tolerance 5 ps
+   views-check lef: PASS, 2 levels, pins and outline against the routed DEF
+   views-check spef: PASS, 2 levels against sign-off's extraction
+
+The models keep release 1.1's pessimistic gaps: the top's ``apb_prdata[8]``
+hold 15.0 ps and ``apb_prdata[1]`` setup 7.0 ps (slow), the tile's
+``kept_start`` hold 7.4 ps; none is optimistic.
+
+``make SPARES=yes checks-bad``: every bad input failed its check (equiv,
+xcheck, latency, the five views inputs, the scan cut and gate inputs,
+flat timing, the targets' bad limits, the row layout check and the four
+spare inputs above). It then stopped at the layout hashes' bad input,
+because the base had no hash file: ``make signoff`` writes one, and none
+had run on this base. After ``make SPARES=yes layout-hashes`` wrote
+``build/row_spares/layout_hashes.txt`` (32 files), the recipe's last steps
+by hand: the hash check failed the file with one hash zeroed (29 of 30
+equal), and the GDS check failed the tile's GDS as the top's.
+
+CI as it runs (``.ci/run`` in a clean clone of ``538a15b`` with an empty
+environment) passed in 14 minutes with ``LAYOUT HASHES PASS: 30 of 30
+files equal to runs/layout_hashes.txt``: the default still builds release
+1.1's layouts.
+
 Not done here
 -------------
 
-The default is still release 1.1. ``make views views-check`` and
-``make checks-bad`` were not run on the base as a whole; the spare checks'
-bad inputs above were. The figures come from this machine.
+The default is still release 1.1; the switch and the closing run of
+release 1.2 follow. The figures come from this machine.
