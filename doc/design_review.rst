@@ -365,5 +365,6 @@ default (``runs/spares_01_base.rst``).
        CI with release 1.1's hashes, and ``make checks-bad`` with the new
        default
      - in part: the default rebuilt at ``807c1af``'s flow gave 30 of 30
-       route-scope hashes equal to release 1.1's; the landing and
+       route-scope hashes equal to release 1.1's, and ``.ci/run`` in a
+       clean clone of ``538a15b`` passed with them; the landing and
        ``make checks-bad`` with the new default are still to come
