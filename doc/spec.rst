@@ -604,6 +604,21 @@ tiles of 99.63 x 89.64 um about a middle spine of 38.88 um, in a die of
 436.014 x 218.160 um (95,121 um2), with the last column's south slot empty
 and a clock station of 16 rows at the north end of the middle channel.
 
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps this outline and adds, in the base layers of both levels,
+clusters of spare cells on a regular grid, so that every standard-cell site
+lies within 30 um (along x plus y) of a cluster that can build a one-bit
+register with a set and clear decode and a read-multiplexer input, and
+decap cells in the rows' gaps. Spares are layout cells, not RTL: the RTL,
+constraints and bench do not change. Each spare flop is clocked by the tree
+of its region and stitched into a scan chain with its data input tied, so
+that a change carried by metal alone rewires only that input and the
+gates' inputs and outputs. ``make SPARES=yes`` builds that base; the
+clusters, grids, reach and decap are in the integration notes (Spare
+cells) and ``runs/spares_01_base.rst``.
+
 RTL freeze
 ----------
 
