@@ -378,6 +378,28 @@ environment) passed in 14 minutes with ``LAYOUT HASHES PASS: 30 of 30
 files equal to runs/layout_hashes.txt``: the default still builds release
 1.1's layouts.
 
+A trial of the switch
+---------------------
+
+In a clean clone of ``4e2f882`` with ``DEFAULT_SPARES = yes`` in
+``flow/common/config.mk`` (not committed) and an empty build folder:
+
+.. code-block:: text
+
+   make signoff exit 0 after 78 min
+   SIGNOFF PASS nms_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ponderosa_nms: 30 passed; not applicable: frozen, antenna, faults, record
+   $ layout_hashes.py --build <trial build> --scope gds --check build/row_spares/layout_hashes.txt
+   LAYOUT HASHES PASS: 32 of 32 files equal to build/row_spares/layout_hashes.txt
+
+Every own check of ``make signoff`` passed there, so the default built from
+nothing gives the layouts and figures of the runs above. ``make views
+views-check`` passed in the same build, and ``make checks-bad`` exited 0
+with the spares' default: it chose the row layout check's bad input and the
+four spare inputs, and the layout hash file's bad copy failed (29 of 30
+equal). This was a trial; the switch is a commit of its own, and its
+closing run is recorded with it.
+
 Not done here
 -------------
 
