@@ -10,9 +10,9 @@ export FLOORPLAN ?= $(DEFAULT_FLOORPLAN)
 # SPARES
 # With SPARES=yes the flow puts clusters of spare cells on a grid after
 # global placement and decap cells into the rows' gaps before detailed
-# routing, in both levels (flow/common/spares.mk): release 1.2's base.
-# Without them it builds release 1.1's.
-DEFAULT_SPARES = no
+# routing, in both levels (flow/common/spares.mk): release 1.2's base, the
+# default. SPARES=no builds release 1.1's, in build/row.
+DEFAULT_SPARES = yes
 export SPARES ?= $(DEFAULT_SPARES)
 
 # BASE AND BUILD FOLDER
