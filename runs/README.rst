@@ -114,15 +114,15 @@ Tile
      - 0
      - 6,271
      - ``floorplan_01_row_candidates.rst``
-   * - tile 9, tile 8 with spare cells and decap (``SPARES=yes``)
-     - whole sign-off (before the switch)
+   * - tile 9, tile 8 with spare cells and decap (``SPARES=yes``), release 1.2
+     - whole sign-off (before the switch, and release run)
      - +33.2
      - 0
      - +5.8
      - 0
      - 0
      - 6,295
-     - ``spares_01_base.rst``
+     - ``spares_01_base.rst``, ``signoff_05_release_1_2.rst``
 
 Top
 ---
@@ -380,14 +380,14 @@ not read.
      - 0
      - 0
      - ``signoff_03_row_before_switch.rst``
-   * - top 15, top 14 with spare cells and decap on tile 9 (``SPARES=yes``)
-     - whole sign-off (before the switch)
+   * - top 15, top 14 with spare cells and decap on tile 9 (``SPARES=yes``), release 1.2
+     - whole sign-off (before the switch, and release run)
      - +40.4, +7.4
      - 0
      - +46.5, +7.8
      - 0
      - 0
-     - ``spares_01_base.rst``
+     - ``spares_01_base.rst``, ``signoff_05_release_1_2.rst``
    * - top 15x, top 14 without spares on tile 9
      - global route
      - +7.6, +6.3

@@ -1,31 +1,31 @@
 name,figure,value
 nms_tile,bench_full_list_cycles,27042
 nms_tile,bench_round_cycles,106
-nms_tile,cell_area_um2,6243.77
+nms_tile,cell_area_um2,6243.04
 nms_tile,core_area_um2,8527.03
 nms_tile,die_area_um2,8894.38
 nms_tile,excepted_endpoints,0
 nms_tile,exceptions,2
-nms_tile,hold_slack_ns,0.006906
+nms_tile,hold_slack_ns,0.005785
 nms_tile,period_ns,0.833
-nms_tile,power_mw,22.2718
-nms_tile,setup_slack_ns,0.033055
+nms_tile,power_mw,22.2642
+nms_tile,setup_slack_ns,0.03322
 nms_tile,synth_cells,38422
-nms_tile,timed_endpoints,28524
-nms_tile,wire_length_um,158523
+nms_tile,timed_endpoints,28544
+nms_tile,wire_length_um,158514
 ponderosa_nms,bench_full_list_cycles,27042
 ponderosa_nms,bench_round_cycles,106
-ponderosa_nms,cell_area_um2,2738.87
+ponderosa_nms,cell_area_um2,2737.32
 ponderosa_nms,core_area_um2,13883.8
 ponderosa_nms,die_area_um2,79038.9
 ponderosa_nms,excepted_endpoints,276
 ponderosa_nms,exceptions,14
-ponderosa_nms,hold_slack_ns,0.007486
+ponderosa_nms,hold_slack_ns,0.007826
 ponderosa_nms,max_delays_ns,0.833
 ponderosa_nms,period_ns,0.833
-ponderosa_nms,power_mw,258.306
+ponderosa_nms,power_mw,258.394
 ponderosa_nms,round_turnaround_cycles,6
-ponderosa_nms,setup_slack_ns,0.018546
-ponderosa_nms,synth_cells,11448
-ponderosa_nms,timed_endpoints,18590
-ponderosa_nms,wire_length_um,262174
+ponderosa_nms,setup_slack_ns,0.04648
+ponderosa_nms,synth_cells,11474
+ponderosa_nms,timed_endpoints,18624
+ponderosa_nms,wire_length_um,259531

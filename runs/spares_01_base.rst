@@ -381,7 +381,7 @@ files equal to runs/layout_hashes.txt``: the default still builds release
 A trial of the switch
 ---------------------
 
-In a clean clone of ``4e2f882`` with ``DEFAULT_SPARES = yes`` in
+In a clean clone of ``141a4de`` (``4e2f882`` and a review row) with ``DEFAULT_SPARES = yes`` in
 ``flow/common/config.mk`` (not committed) and an empty build folder:
 
 .. code-block:: text
@@ -403,5 +403,6 @@ closing run is recorded with it.
 Not done here
 -------------
 
-The default is still release 1.1; the switch and the closing run of
-release 1.2 follow. The figures come from this machine.
+At the time of these runs the default was still release 1.1. The switch
+(``e71c289``) and the closing run of release 1.2 are recorded in
+``signoff_05_release_1_2.rst``. The figures come from this machine.
