@@ -291,8 +291,11 @@ Release 1.2 plan
 The plan of release 1.2, spare cells and decap in the base layers of both
 levels with no change of function, was reviewed in the same way against
 release 1.1's scripts and records. "Base runs" are the runs of the base with
-spares, ``make SPARES=yes`` in ``build/row_spares``, before it becomes the
-default (``runs/spares_01_base.rst``).
+spares, ``make SPARES=yes`` in ``build/row_spares``, before it became the
+default (``runs/spares_01_base.rst``); "release run" is ``make signoff`` of
+release 1.2 at ``e71c289`` from a clean checkout, with ``make views
+views-check`` and ``make checks-bad`` in the same build
+(``runs/signoff_05_release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -318,10 +321,10 @@ default (``runs/spares_01_base.rst``).
        ``make scan-sim-tile``, ``make scan-sim-top``, the targets' spare
        flop clocks, and the bad input ``spare-bad`` of both levels (spare
        cluster 0's flop off its chain)
-     - passes (base runs: 10 spare flops on chains 0 and 2 of each tile,
-       17 at the top, 15 on ``clk`` chains and 2 on chain 4 of ``pclk``;
-       scan shift of 7,128 and 53,373 flops; the bad input fails the
-       layout check and the scan trace at both levels)
+     - passes (base runs and release run: 10 spare flops on chains 0 and
+       2 of each tile, 17 at the top, 15 on ``clk`` chains and 2 on chain
+       4 of ``pclk``; scan shift of 7,128 and 53,373 flops; the bad input
+       fails the layout check and the scan trace at both levels)
    * - Q2
      - Decap put into the free sites at placement takes the tile over its
        78% placed utilization, leaves no room for the tree's and repair's
@@ -336,9 +339,9 @@ default (``runs/spares_01_base.rst``).
      - the route logs of both levels (decap count, no placement error), the
        placement figures of the base against release 1.1's, ``make equiv``,
        the scan simulations, ``routing`` and ``drc``
-     - passes (base runs: 12,446 decap cells a tile and 23,343 at the
-       top, no marker after detailed routing at either level; equivalence
-       and scan pass on the placed netlists)
+     - passes (base runs and release run: 12,446 decap cells a tile and
+       23,343 at the top, no marker after detailed routing at either level;
+       equivalence and scan pass on the placed netlists)
    * - Q3
      - ``dont_touch`` on every spare stops the tree builder on the flops,
        and a spare flop on the tree must have its clock pin connected by
@@ -349,8 +352,9 @@ default (``runs/spares_01_base.rst``).
      - the tree stage of both levels, and the targets' comparison of each
        spare's master and place between the spare stage and the final
        layout
-     - passes (base runs: 130 of 130 spare cells a tile and 221 of 221 at
-       the top kept; every spare flop on its clock's tree)
+     - passes (base runs and release run: 130 of 130 spare cells a tile
+       and 221 of 221 at the top kept; every spare flop on its clock's
+       tree)
    * - Q4
      - A new setting that leaves the build folder, the layout hash file,
        the bump list and the bad-input choice on ``FLOORPLAN`` alone writes
@@ -364,7 +368,9 @@ default (``runs/spares_01_base.rst``).
        hashes, a landing between the base runs and the switch that passes
        CI with release 1.1's hashes, and ``make checks-bad`` with the new
        default
-     - in part: the default rebuilt at ``807c1af``'s flow gave 30 of 30
-       route-scope hashes equal to release 1.1's, and ``.ci/run`` in a
-       clean clone of ``538a15b`` passed with them; the landing and
-       ``make checks-bad`` with the new default are still to come
+     - passes: the default rebuilt at ``807c1af``'s flow gave 30 of 30
+       route-scope hashes equal to release 1.1's; ``.ci/run`` in a clean
+       clone of ``538a15b`` passed with them, as did CI on ``f3efbe3``,
+       the last commit before the switch; ``make checks-bad`` exited 0
+       with the new default in the release run, choosing the row layout
+       check's bad input and the four spare inputs

@@ -7,10 +7,11 @@ in one row along its south edge, under a spine along its north edge that
 holds the banks and the top's logic, and every port of the chip's interface
 is on the top, next to the spine. Ports, registers, resets and the latency
 table are defined in the interface document. Unless a row says otherwise,
-the figures here are those of release 1.1's run, ``make signoff`` at commit
-``45a3f0f``, and its whole sign-off runs of both levels
-(``runs/signoff_04_release_1_1.rst``); the pin figures are read from its
-routed DEF. Release 1.0's macro (436.014 x 218.160 um, commit ``527c33a``)
+the figures here are those of release 1.2's run, ``make signoff`` at commit
+``e71c289``, and its whole sign-off runs of both levels
+(``runs/signoff_05_release_1_2.rst``); the pin figures are read from its
+routed DEF. Release 1.1 (commit ``45a3f0f``) has the same outline, pins,
+grid, budgets and function, without the spare cells and decap. Release 1.0's macro (436.014 x 218.160 um, commit ``527c33a``)
 is described by that commit's copy of this document.
 
 Pins
@@ -58,7 +59,7 @@ All pins lie on the spine's edges: the west and east pins span the spine's
 height, and the north pins a 16 um span over the gap between the third and
 fourth banks, where the spine's rows run its whole height. Every signal pin
 meets one buffer of its own within 8 um of the pin, the scan pins included
-(at most 1.8 um in this layout, ``flow/top/port_buffers.tcl``): an input
+(at most 1.9 um in this layout, ``flow/top/port_buffers.tcl``): an input
 drives that buffer alone (a ``BUFx3`` of RVT or SLVT, 0.4 to 0.6 fF in the
 Liberty models), and that buffer alone drives an output. The spans and
 pitches come from ``flow/top/pins_row.tcl`` and are read from the routed
@@ -99,17 +100,17 @@ spine. At the slow corner the ports read 18.9 ps of slew.
      - 833 ps
      - 5 ns
      - 25 ps, 8 ps
-     - 475 ps
+     - 477 ps
    * - ``pclk``
      - 10 ns
      - 5 ns
      - 300 ps, 8 ps
-     - 70 ps
+     - 91 ps
 
 The two clocks are asynchronous. Every path between them, and from each
 reset pin, is bounded to 833 ps with no hold check, and the SoC's
 constraints must keep both clocks asynchronous. The arrivals are those of
-sign-off's ``clocks`` check (port skew 11.7 ps on ``clk``), and the SoC's
+sign-off's ``clocks`` check (port skew 14.8 ps on ``clk``), and the SoC's
 clock tree must balance its own registers at the macro's pins against
 them.
 
@@ -193,8 +194,9 @@ limits of the two levels). Measured:
      - release run
    * - tile
      - 0.20% (1.4 mV)
-     - 0.16% (1.1 mV)
-     - clock buffers near (9.9, 75) um in the tile
+     - 0.19% (1.3 mV)
+     - a cell near (7.9, 119.3) um for ``VDD``, a clock buffer near
+       (41.8, 18.6) um for ``VSS``
      - release run
 
 Inside a tile the two add, so the block's worst static drop is at most
@@ -207,7 +209,7 @@ it. Sign-off's drop model draws each tile's current at the middle of its M5
 straps (y = 81.54 um), and an M6 pair of the top crosses every tile there.
 Dynamic drop was not analysed. Both figures rest on the SRAM power below and
 are estimates, as is the power of the workload, 258 mW with each tile at
-22.3 mW.
+22.3 mW, which leaves out the decap cells (they have no Liberty view).
 
 Port budgets
 ------------
@@ -277,9 +279,12 @@ at 1.
 Scan
 ----
 
-Scan uses ``SDFHx1`` flops, inserted and stitched in layout. The top has
-five chains, and none of them inverts (``make scan-sim-top`` in the
-release run):
+Scan uses ``SDFHx1`` flops, inserted and stitched in layout. ``SDFHx1``
+has only an inverted output, so every flop of a chain inverts the bit, as
+does any inverter on a scan net; a chain inverts when the two together are
+odd, as the chain trace of the scan simulation counts them.
+The top has five chains (``make scan-sim-top`` in the release run); the
+ATE's patterns must take the inversion of chains 0 to 2 into account:
 
 .. list-table::
    :header-rows: 1
@@ -288,16 +293,25 @@ release run):
      - ports
      - clock
      - flops
-   * - 0 to 3
+     - from ``scan_in`` to ``scan_out``
+   * - 0 to 2
      - ``scan_in[m]``, ``scan_out[m]``
      - ``clk``
-     - 13,289, 13,297, 13,289, 13,297
+     - 13,314 each
+     - inverts
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 13,315
+     - does not invert
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``pclk``
-     - 118
+     - 120
+     - does not invert
 
-That is 53,286 flops. Chain m of 0 to 3 runs through an entry flop, then
+That is 53,373 flops, 87 of them spare flops (10 in each tile, 17 at the
+top). Release 1.1's chains held 53,286 flops and none inverted. Chain m of 0 to 3 runs through an entry flop, then
 chain m of every tile in turn, then the top's own ``clk`` flops. ``scan_en``
 is high for shift and low for capture and function, and it opens the 15
 clock gates of the top in shift. No chain ends on the first stage of a
@@ -306,11 +320,12 @@ synchronizer.
 Spare cells
 -----------
 
-Release 1.1's rows hold no spare cell and no decap. The flow builds a base
-with both, ``make SPARES=yes`` (in ``build/row_spares`` while release 1.1
-is the default), with the same outline, pins, grid, function and
-constraints. The figures in this section are those of that base's build at
-commit ``bc2228c`` and its checks (``runs/spares_01_base.rst``).
+Release 1.2 puts spare cells and decap into the base layers of both
+levels; release 1.1's rows held neither. Outline, pins, grid, function and
+constraints are release 1.1's. The figures in this section are those of
+release 1.2's release run, ``make signoff`` of commit ``e71c289``
+(``runs/signoff_05_release_1_2.rst``), whose layouts equal, file for file,
+those of the base's runs before the switch (``runs/spares_01_base.rst``).
 
 Every cluster holds the same 13 cells, all RVT, in two abutting rows
 (``SPARE_CLUSTER`` in ``flow/common/spares.mk``):

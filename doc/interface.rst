@@ -193,7 +193,7 @@ The table is shown by these checks:
 * sign-off's ``bench`` check of ``ponderosa_nms``, items ``run/test=NAME``
   for the 12 runs (workload, basic, full, edge, overflow, limit, geometry,
   apb, reset_core, reset_apb, reset_both, reset_sweep). In the release run
-  (``make signoff`` of release 1.1, ``runs/signoff_04_release_1_1.rst``) they checked 2,286 kept boxes on
+  (``make signoff`` of release 1.2, ``runs/signoff_05_release_1_2.rst``) they checked 2,286 kept boxes on
   the RTL, none off the table.
 * sign-off's ``gatesim`` check of ``ponderosa_nms``, items
   ``synth/test=NAME`` and ``final/test=NAME``, which repeat every run on the

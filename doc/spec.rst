@@ -615,9 +615,10 @@ decap cells in the rows' gaps. Spares are layout cells, not RTL: the RTL,
 constraints and bench do not change. Each spare flop is clocked by the tree
 of its region and stitched into a scan chain with its data input tied, so
 that a change carried by metal alone rewires only that input and the
-gates' inputs and outputs. ``make SPARES=yes`` builds that base; the
-clusters, grids, reach and decap are in the integration notes (Spare
-cells) and ``runs/spares_01_base.rst``.
+gates' inputs and outputs. ``make`` builds that base, and ``make
+SPARES=no`` release 1.1's; the clusters, grids, reach and decap are in the
+integration notes (Spare cells), ``runs/spares_01_base.rst`` and
+``runs/signoff_05_release_1_2.rst``.
 
 RTL freeze
 ----------

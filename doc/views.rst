@@ -88,9 +88,9 @@ the spine and the tile's port registers stand next to them.
 Checks
 ------
 
-``make views-check`` ran on the views of release 1.1's run (``make views
-views-check`` after ``make signoff`` at commit ``45a3f0f``,
-``runs/signoff_04_release_1_1.rst``). It fails when a session or a report
+``make views-check`` ran on the views of release 1.2's run (``make views
+views-check`` after ``make signoff`` at commit ``e71c289``,
+``runs/signoff_05_release_1_2.rst``). It fails when a session or a report
 is missing, and ``make views-bad`` shows each comparison failing on a bad
 input (an arrival 20 ps late, a missing sign-off table, the tile's fast
 model timed at slow, a LEF pin shape moved by 10 nm, one net's capacitance
@@ -101,7 +101,8 @@ at each corner on its routed netlist and handed-over SPEF, once with the
 committed and once with the handed-over constraints. The two differ by at
 most 0.001 ps on every endpoint, and the worst slack equals the whole run's
 within 0.01 ps in all 12 sessions (PASS). Single endpoints of the top agree
-with sign-off within 0.5 ps, those of the tile exactly:
+with sign-off within 2.1 ps (``u_loader.beat_box[34]``, slow setup), those
+of the tile within 0.01 ps:
 
 .. list-table::
    :header-rows: 1
@@ -110,19 +111,21 @@ with sign-off within 0.5 ps, those of the tile exactly:
      - setup here, sign-off (ps)
      - hold here, sign-off (ps)
    * - ``nms_tile`` slow
-     - +33.06, +33.05
-     - +19.64, +19.64
+     - +33.22, +33.22
+     - +16.63, +16.63
    * - ``nms_tile`` fast
-     - +258.36, +258.36
-     - +6.91, +6.91
+     - +262.48, +262.48
+     - +5.78, +5.79
    * - ``ponderosa_nms`` slow
-     - +18.55, +18.55
-     - +14.96, +14.96
+     - +46.48, +46.48
+     - +9.96, +9.96
    * - ``ponderosa_nms`` fast
-     - +55.08, +55.08
-     - +7.49, +7.49
+     - +70.98, +70.98
+     - +7.83, +7.83
 
-Liberty models against the layouts. The top was timed with the tile's
+Liberty models against the layouts. Each corner's model of a level is
+written by a session of its own (``flow/common/abstract.tcl``), so that no
+corner's view takes another's delays. The top was timed with the tile's
 models and flat with the tile's netlist and SPEF, on the 1,470 paths that
 cross a tile's boundary, at each corner. Each level's own model was timed in
 a wrapper against the routed level on the paths at its ports (210 at the
@@ -136,16 +139,20 @@ pessimistic (PASS: none is optimistic over 5 ps):
      - largest gap (ps)
      - gaps over 5 ps
    * - tile boundary, every corner
-     - -1.83 (setup at ``max_slot[1]``, slow)
+     - -2.00 (setup at ``max_slot[3]``, slow)
      - none
    * - tile ports
-     - -7.50 (hold at ``kept_start``, slow)
-     - ``kept_start`` hold at slow and typical, pessimistic
+     - -7.41 (hold at ``kept_start``, slow)
+     - ``kept_start`` hold at slow, pessimistic
    * - top ports
-     - -15.21 (hold at ``apb_prdata[8]``, slow)
+     - -14.98 (hold at ``apb_prdata[8]``, slow)
      - all pessimistic: hold of APB ports on ``pclk`` (8 at slow, 6 at
-       typical, 4 at fast, up to 15.2 ps), setup of ``s_axis_tdata[68]``
-       (8.6 ps at slow, 5.6 at typical)
+       typical, 5 at fast, up to 15.0 ps), setup of ``apb_prdata[1]`` and
+       one more port at slow (up to 7.0 ps)
+
+Release 1.1's run read the same kinds of gap: the ``pclk`` ports' hold up
+to 15.2 ps, ``s_axis_tdata[68]``'s setup 8.6 ps and ``kept_start``'s hold
+7.5 ps, all pessimistic.
 
 Causes of the gaps over 5 ps, as far as they were found
 (``runs/top_07_port_buffers_and_extraction.rst``):
@@ -162,8 +169,9 @@ Causes of the gaps over 5 ps, as far as they were found
   exceptions with ``-through`` or ``-to`` and may be too tight; the top's
   constraints bound the paths between its clocks so. The cause was not
   found. These paths have 40 ps of hold slack or more.
-* The tile's ``kept_start`` hold and, from release 1.1, the setup of
-  ``s_axis_tdata[68]``: causes not looked into.
+* The tile's ``kept_start`` hold, the setup of ``s_axis_tdata[68]`` in
+  release 1.1 and of ``apb_prdata[1]`` in release 1.2: causes not looked
+  into.
 
 LEF against the layout. Each level's LEF was compared with its routed DEF:
 the outline, and every pin's direction, use, layers and rectangles (218

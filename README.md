@@ -8,52 +8,57 @@ rotated boxes. Kept boxes leave on a valid-only stream in fixed slots that
 depend only on their rank. The block is hardened in ASAP7 at 1.2 GHz as two
 levels: `nms_tile` (seven copies, 64 candidates each) under `ponderosa_nms`.
 
-This is release 1.1 of the block, at commit `45a3f0f`: release 1.0's
-design in a smaller outline. The seven tiles stand in one row along the
-south edge under a spine along the north edge, in a die of
-397.740 x 198.720 um (79,039 um2, 17% less than release 1.0's 95,121 um2).
+This is release 1.2 of the block, at commit `e71c289`: release 1.1's
+design with spare cells and decap in the base layers of both levels. The
+seven tiles stand in one row along the south edge under a spine along the
+north edge, in a die of 397.740 x 198.720 um (79,039 um2). Each tile holds
+10 clusters of 13 spare cells and the spine 17, so that a later change of
+function can be carried by metal alone, and decap fills the rows' gaps.
 Both levels are signed off: `make signoff` in a clean checkout of that
 commit gave SIGNOFF PASS at `nms_tile` and at `ponderosa_nms` in both modes
 at every corner, and the project's own checks passed on the same layouts
-(`runs/signoff_04_release_1_1.rst`). Every figure below comes from that run
-unless its row names another. Later commits change records, documents and
-the targets' bad-limit test only, and `make test` shows that they build the
-same layouts (`runs/layout_hashes.txt`). `doc/release_1.1.rst` sets release 1.1 beside
-release 1.0, which is commit `527c33a`; `make FLOORPLAN=columns` builds
-release 1.0's floorplan in `build/columns`.
+(`runs/signoff_05_release_1_2.rst`). Every figure below comes from that run
+unless its row names another. Later commits change records and documents
+only, and `make test` shows that they build the same layouts
+(`runs/layout_hashes.txt`). `doc/release_1.2.rst` sets release 1.2 beside
+release 1.1, which is commit `45a3f0f`; `make SPARES=no` builds release
+1.1's layouts in `build/row`, and `make FLOORPLAN=columns SPARES=no`
+release 1.0's (commit `527c33a`) in `build/columns`.
 
-![Routed top: seven tiles in a row under the spine, with the SRAM macros and the top's logic in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_1.png)
+![Routed top: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_2.png)
 
 ## Targets and results
 
 `runs/README.rst` lists every run and its record. "Release run" is the
-whole sign-off of each level in `make signoff` of release 1.1
-(`runs/signoff_04_release_1_1.rst`), and the own checks are those that
+whole sign-off of each level in `make signoff` of release 1.2
+(`runs/signoff_05_release_1_2.rst`), and the own checks are those that
 `make signoff` runs beside it on the same layouts.
 
 | target | limit | `nms_tile` | `ponderosa_nms` | run |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.1 ps, hold +6.9 ps (FF) | setup +18.5 ps, hold +7.5 ps (FF) | release run |
+| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.2 ps, hold +5.8 ps (FF) | setup +46.5 ps, hold +7.8 ps (FF) | release run |
 | round (kept-box spacing) | 120 cycles | | 106 | release run, bench |
 | full list, last beat to 256th box | 31,000 cycles | | 27,042 | release run, bench |
 | kept boxes at their tabled cycle | every box | | 2,286 boxes on RTL, none off the table | bench, `make latency` |
 | round turnaround | 8 cycles | | 6 | release run, goal |
 | outline (goal) | 8,931 and 95,121 um2 | 8,894.4 um2 | 79,038.9 um2 | release run, goals |
-| die area, release 1.1 | 90,000 um2 | | 79,039 um2 | `make targets` |
-| SLVT share | 35% | 22.4% | 8.9% | `make targets` |
+| die area | 90,000 um2 | | 79,039 um2 | `make targets` |
+| SLVT share | 35% | 21.2% | 11.5% | `make targets` |
 | tile utilization at start, final | 70% start | 70%, 73.8% | | `make targets` |
 | channels between tiles | 10 um | | 2.004 um | `make targets` |
 | outline ratio | 2 : 1 | 54.540 x 163.080 um | 397.740 x 198.720 um (2.0015 : 1) | `make targets` |
 | static drop | 0.4% tile, 1.6% top | 0.20% | 1.50% (VSS), 1.27% (VDD) | release run |
-| placed cells, all levels | about 320,000 | 41,048 each | 19,688 own, 307,024 in all | release run |
-| power, func workload | | 22.3 mW | 258 mW | release run (estimates) |
-| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 48.5 ps | 59.7 ps, 0 of 57,653 pins over | `make targets` |
-| port skew (SS) | 41.65 ps | 6.7 ps | 11.7 ps | release run |
-| clock insertion, skew (SS) | | 282 ps, 19.0 ps | 475 ps, 21.6 ps | release run |
-| each port's own buffer at its pin | | | at most 1.8 um, scan ports too | `make targets` |
-| flat timing, both netlists | no negative slack | | setup +18.6 ps (SS), hold +6.9 ps (FF), scan paths between tiles included | `make flat-timing` |
-| lines, branches covered | 90% | 99.9%, 99.9% | 98.0%, 96.9% | release run |
-| mutants caught, all and control | 85%, 70% | 96.7%, 100% | 90%, 75% | release run |
+| placed cells, all levels | about 320,000 | 41,092 each, 130 of them spares | 19,576 own, 221 of them spares; 307,220 in all | release run |
+| spare cells: clusters, reach | every site within 30 um | 10, 27.5 um | 17, 28.1 um | `make targets` |
+| decap cells, area | | 12,446, 1,911 um2 | 23,343, 5,805 um2 | flow |
+| power, func workload (decap left out) | | 22.3 mW | 258 mW | release run (estimates) |
+| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 52.4 ps, 0 of 56,418 pins over | `make targets` |
+| port skew (SS) | 41.65 ps | 8.0 ps | 14.8 ps | release run |
+| clock insertion, skew (SS) | | 287 ps, 17.8 ps | 477 ps, 30.1 ps | release run |
+| each port's own buffer at its pin | | | at most 1.9 um, scan ports too | `make targets` |
+| flat timing, both netlists | no negative slack | | setup +33.2 ps (SS), hold +5.8 ps (FF), scan paths between tiles included | `make flat-timing` |
+| lines, branches covered | 90% | 99.9%, 99.9% (the tile's own bench alone: 97.2%, 96.1%) | 98.0%, 96.9% | release run |
+| mutants caught, all and control | 85%, 70% | 96.7%, 100% (the tile's own bench alone: 96.7%, 90.0%) | 90%, 75% | release run |
 | DRC, LVS | clean | 0, pass | 0, pass | release run |
 | hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass | `make views-check` |
 
@@ -62,15 +67,20 @@ whole sign-off of each level in `make signoff` of release 1.1
 Closed:
 - Specification, reference model, vectors, RTL of both levels, top-level
   testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with one
-  change since, the scan entry flops (specification, RTL freeze). Release
-  1.1 changes no RTL, constraint, bench or vector.
+  change since, the scan entry flops (specification, RTL freeze). Releases
+  1.1 and 1.2 change no RTL, constraint, bench or vector.
 - `nms_tile` and `ponderosa_nms`: whole sign-off passes in both modes at
   every corner from a clean checkout (release run), and nothing is pending.
-- The smaller outline: one row of seven tiles under a north spine, 79,039
-  um2 against release 1.0's 95,121 um2, chosen from two candidates through
-  global routing (`runs/floorplan_01_row_candidates.rst`), with both levels'
-  whole sign-off passed on it before it became the default
-  (`runs/signoff_03_row_before_switch.rst`).
+- Spare cells and decap (release 1.2): spare clusters on a fixed grid at
+  both levels, every site within 30 um of one, every spare kept in its
+  master and place to the final layout, each spare flop on its region's
+  clock tree and a scan chain (`doc/integration.rst`, Spare cells); decap in
+  every gap before detailed routing, with no router marker. Both levels'
+  whole sign-off passed on that base before it became the default
+  (`runs/spares_01_base.rst`).
+- The outline of release 1.1: one row of seven tiles under a north spine,
+  79,039 um2 against release 1.0's 95,121 um2
+  (`runs/floorplan_01_row_candidates.rst`).
 - Every signal port of the top meets a buffer of its own at its pin, the
   scan ports included, and each clock pin a buffer right under it, with
   every tree pin under 60 ps and the port registers held to their mean
@@ -84,23 +94,18 @@ Closed:
   `runs/top_07_port_buffers_and_extraction.rst`).
 - The project's own checks: equivalence of both levels' netlists, the
   four-state reset simulation, scan shift through every chain, flat timing
-  across the hierarchy, the latency table, the targets above; each is seen
-  failing on a bad input (`make checks-bad`).
+  across the hierarchy, the latency table, the targets above, the spares'
+  count, reach, placement and clocks; each is seen failing on a bad input
+  (`make checks-bad`).
 - Hand-off views from the signed-off layouts (`make views`): stand-alone
-  constraints, Liberty models, LEF, SPEF and GDS, each checked against the
-  layouts and the whole runs (`make views-check`, `doc/views.rst`).
-
-In progress, release 1.2 (spare cells and decap in the base layers of
-both levels): the base is built by `make SPARES=yes` and was signed off at
-both levels before it becomes the default, with the project's own checks
-passing on it (`runs/spares_01_base.rst`, from commit `807c1af`'s
-layouts). The default is still release 1.1, whose layouts the flow still
-builds (`runs/layout_hashes.txt`).
+  constraints, Liberty models (each corner written in a session of its
+  own), LEF, SPEF and GDS, each checked against the layouts and the whole
+  runs (`make views-check`, `doc/views.rst`).
 
 Open and listed:
-- The top's Liberty model reads the `pclk` ports' hold up to 15.2 ps
-  (`apb_prdata[8]`, slow) and `s_axis_tdata[68]`'s setup 8.6 ps short of the
-  routed top, and the tile's model `kept_start`'s hold 7.5 ps short:
+- The top's Liberty model reads the `pclk` ports' hold up to 15.0 ps
+  (`apb_prdata[8]`, slow) and `apb_prdata[1]`'s setup 7.0 ps short of the
+  routed top, and the tile's model `kept_start`'s hold 7.4 ps short:
   pessimistic, cause not found (`doc/views.rst`). The models' power was not
   compared.
 - Static drop, power and every path through an SRAM are estimates: the SRAM
@@ -108,7 +113,10 @@ Open and listed:
   typical only, and they have no layout, so their cells in the GDS are
   empty. Sign-off's drop model draws each tile's current at the middle of
   its supply straps, and the top's M6 straps are centred there
-  (`runs/signoff_03_row_before_switch.rst`).
+  (`runs/signoff_03_row_before_switch.rst`). Power leaves the decap cells
+  out: the kit gives them no Liberty view.
+- No change carried by metal has been routed on the spares yet; the notes
+  on such a change rest on the layouts' checks.
 - Mutant survivors at the top change nothing at the ports; two
   `reset_active` faults show only from a random power-up state, which the
   bench does not start from (`doc/verification.rst`).
@@ -131,8 +139,8 @@ both placed levels, the slack, routing, placement and goal checks of both
 routed levels, the equivalence of each level's netlists to the RTL and the
 four-state reset simulation, and compares the layouts with
 `runs/layout_hashes.txt`. Run as CI runs it (`.ci/run` in a clean clone
-with an empty environment), it took 17 minutes on this machine at commit
-`1be1841`, with 30 of 30 layout files equal to the release run's.
+with an empty environment), it took 16 minutes on this machine at commit
+`e71c289`, with 30 of 30 layout files equal to the release run's.
 
 To sign off and hand over, from a clean checkout:
 
@@ -145,21 +153,21 @@ sign-off of both levels (`signoff run --record`, which writes
 four-state reset simulation, the latency table, scan shift simulation of
 both levels, flat timing across the hierarchy and the targets that sign-off
 does not measure. It also writes `runs/layout_hashes.txt`. On this machine
-it took 83 minutes for release 1.1, most of it in the two whole runs.
+it took 81 minutes for release 1.2, most of it in the two whole runs.
 `make views` writes the hand-off views into `build/views`, and `make
 views-check` times them against the routed layouts and the whole runs
 (`doc/views.rst`). `make checks-bad` shows each of the project's own checks
 failing on a bad input.
 
-`make FLOORPLAN=columns` builds release 1.0's floorplan instead, in
-`build/columns`, and its targets take the same variable; sign-off reads
-that build and the bump list `signoff/ponderosa_nms.columns.power.toml`.
-`make SPARES=yes` builds the base of release 1.2, release 1.1's layout
-with spare cells and decap in the rows (`doc/integration.rst`, Spare
-cells), in `build/row_spares`, with the same bump list as release 1.1 and
-bad inputs of its own for `make checks-bad`. The floorplan and `SPARES`
-together name the base, and the build folder, the layout hash file, the
-bump list and the bad inputs follow it (`flow/common/config.mk`).
+`make SPARES=no` builds release 1.1's layouts, without spare cells and
+decap, in `build/row`, and `make FLOORPLAN=columns SPARES=no` release
+1.0's floorplan in `build/columns`; the targets take the same variables.
+The floorplan and `SPARES` together name the base, and the build folder,
+the layout hash file (`runs/layout_hashes.txt` for the default only), the
+bump list that sign-off reads (`signoff/ponderosa_nms.power.toml` for the
+row floorplan, `signoff/ponderosa_nms.columns.power.toml` for the columns)
+and the bad inputs of `make checks-bad` follow it (`flow/common/config.mk`,
+`Makefile`).
 
 The project needs the installed ASAP7 platform, the synthesis, layout,
 simulation and equivalence tools, OpenROAD, OpenSTA, KLayout, Verilator,
@@ -178,6 +186,7 @@ remakes only the stages whose inputs changed.
 | `doc/verification.rst` | reference model, vectors, testbenches and the project's own checks |
 | `doc/integration.rst` | notes for chip integration |
 | `doc/views.rst` | the hand-off views and their checks |
+| `doc/release_1.2.rst` | release 1.2 beside release 1.1: what changed and what stays listed |
 | `doc/release_1.1.rst` | release 1.1 beside release 1.0: what changed and what stays listed |
 | `doc/release_1.0.rst` | what release 1.0 holds and what stays listed |
 | `runs/README.rst` | the table of layout and sign-off runs, with a record of each |
