@@ -3,6 +3,7 @@ export THREADS
 
 include tools/tools.mk
 include flow/common/config.mk
+include eco/eco.mk
 
 TILE = nms_tile
 TOP = ponderosa_nms

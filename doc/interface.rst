@@ -251,7 +251,8 @@ state), except while ``presetn`` or its synchronizer is asserted, when
      - ``STATUS``
      - RO
      - see below
-     - [0] busy, [1] configured, [2] copy pending
+     - [0] busy, [1] configured, [2] copy pending, [3] overflow seen
+       (release 1.3 on)
    * - 0x010
      - ``LIST_STATUS``
      - RO
@@ -261,8 +262,9 @@ state), except while ``presetn`` or its synchronizer is asserted, when
    * - 0x014
      - ``ID``
      - RO
-     - 0x4E4D_00nn
-     - [7:0] NUM_TILES
+     - 0x4E4D_mmnn
+     - [7:0] NUM_TILES, [15:8] metal revision (0 in release 1.2, 1 from
+       release 1.3, which reads 0x4E4D_0107)
 
 Unused bits read 0. A write to a read-only or unmapped address, or a read of
 an unmapped address, completes with ``apb_pslverr`` high and changes nothing;
@@ -281,6 +283,16 @@ the read returns 0. Bits of a write beyond a field's width are ignored.
   cycles later. When lists end faster than the handshake, intermediate words
   may be skipped, but the word that finally stands is the last list's. Lists
   done counts modulo 65536.
+* ``overflow seen`` (release 1.3 on) is set in the ``pclk`` cycle in which
+  ``LIST_STATUS`` takes a word whose overflow bit (bit 31) is 1, and stays
+  set until a read of ``STATUS``. That read returns 1 and clears the bit at
+  the end of its access phase. When such a word lands in the access phase of
+  a ``STATUS`` read, the read returns the value from before and the bit is
+  set afterwards, so every overflow that reaches ``LIST_STATUS`` is reported
+  by exactly one read. ``presetn`` clears the bit; ``rst_n`` alone leaves it.
+  A word that ``LIST_STATUS`` skips (lists that end faster than the
+  handshake) does not set it, so ``overflow seen`` reports the overflows of
+  the words that ``LIST_STATUS`` took, not of every list.
 
 A write to ``THRESH``, ``DECAY`` or ``KEPT_LIMIT`` applies to every list
 whose first beat is accepted 10 ``pclk`` cycles or more after the ``pclk``

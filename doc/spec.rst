@@ -460,6 +460,17 @@ one is in flight waits, and the latest one is sent when the acknowledge
 returns, so a read never sees a torn word and the last list's status always
 arrives.
 
+From release 1.3, ``STATUS[3]`` (overflow seen) is a sticky ``pclk`` register
+beside the list status. It is set by the capture of a snapshot whose overflow
+bit is 1, so it sees exactly the words that ``LIST_STATUS`` takes, and it is
+cleared by the access phase of a ``STATUS`` read unless a capture sets it in
+the same cycle. The synchronized ``presetn`` clears it, and ``rst_n`` does
+not reach it. Its set term reads the snapshot's overflow bit under the same
+capture as ``LIST_STATUS``, so that crossing stays a qualified one. ``ID``
+gives the metal revision in bits 15:8 (1 from release 1.3). Release 1.3 is a
+metal-only change of release 1.2's routed top (Release 1.3 in the
+integration notes).
+
 Every path between ``clk`` and ``pclk``, and from every reset input, is
 bounded by ``set_max_delay`` of 833 ps.
 
