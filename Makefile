@@ -200,3 +200,21 @@ clean:
 	rm -rf $(foreach level,$(TILE) $(TOP),$(BUILD)/signoff/$(level).design $(BUILD)/signoff/$(level).early $(BUILD)/signoff/$(level).routed)
 
 include flow/handoff.mk
+
+# RELEASE 1.3
+# The ECO's build folder runs the top's synthesis on the patched RTL, and the
+# ECO stage on the base's routed top (flow/eco.mk, eco/eco.mk).
+ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk LEVEL=top BUILD=$(ECO_BUILD) ABSTRACT_SOURCE=$(ECO_STAGE)
+ECO_VERILOG = $(call eco_files,$(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f))
+.PHONY: eco-synth eco-route eco-gds eco-abstract
+eco-synth: eco-sources tile-abstract
+	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" synth
+
+eco-route: eco-synth top-route
+	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" eco
+
+eco-gds: eco-route tile-gds
+	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" eco-gds
+
+eco-abstract: eco-route
+	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" abstract

@@ -6,7 +6,10 @@
 # other source is read from the tree. The ECO stage (flow/top/eco.tcl)
 # rewires spare cells of the base's final top database, and writes its
 # results beside the patched RTL's synthesis in the ECO's build folder.
-ECO_BUILD = $(BUILD)/eco
+# The ECO is made on the default base, whose build folder is build, and its
+# own build folder lies in it. Its scripts run with BUILD set to that folder.
+ECO_BASE = build
+ECO_BUILD = $(ECO_BASE)/eco
 ECO_PATCHES = eco/nms_apb.patch eco/nms_tb.patch
 ECO_CHANGED = rtl/top/nms_apb.sv tb/nms_tb.sv
 ECO_STAGE = 7_eco
@@ -20,7 +23,7 @@ ECO_LISTS = rtl/files.f tb/files.f
 
 # Each level's last database, which the own checks read: the tile's is the
 # base's, and the top's is the ECO's.
-ECO_TILE_LAST = $(BUILD)/nms_tile/results/6_final
+ECO_TILE_LAST = $(ECO_BASE)/nms_tile/results/6_final
 ECO_TOP_LAST = $(ECO_BUILD)/ponderosa_nms/results/$(ECO_STAGE)
 
 # PATCHED SOURCES

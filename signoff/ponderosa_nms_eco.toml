@@ -109,19 +109,19 @@ to = ["u_apb.core_thr", "u_apb.core_k", "u_apb.core_limit"]
 reason = "configuration shadow, frozen while its request is high; the core captures it on the synchronized request"
 
 # The overflow seen bit is spare cluster 11's flop in the ECO's layout, and
-# the register of that name in the patched RTL. Its set term reads the
-# snapshot's overflow bit under the same capture as the list status.
+# the netlist knows it by that name. Its set term reads the snapshot's
+# overflow bit under the same capture as the list status.
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.snapshot"]
-to = ["u_apb.list_status", "u_apb.overflow_seen", "spare_11_flop"]
+to = ["u_apb.list_status", "spare_11_flop"]
 reason = "list status snapshot, held while its request is high; pclk captures it on the synchronized request, into the list status and the overflow seen bit"
 
 # The bump list is written again from the ECO's layout; it must match the
 # base's.
 [[rebuilt]]
 committed = "$power"
-built = "$eco/ponderosa_nms/reports/power_sources.toml"
+built = "$eco/ponderosa_nms/reports/7_eco_power_sources.toml"
 
 # The round is T + turnaround, with T = S + 63 + D = 100 cycles from the
 # specification's round schedule, so the bench's kept-box spacing gives the
