@@ -204,3 +204,120 @@ and by reading the RTL:
 The kept-limit lists of ``test=apb`` fail when a running list takes the next
 list's limit, which no other run notices, and its first beats next to the
 threshold catch each node of the prune compare stuck at 1.
+
+Release 1.3 testbench
+---------------------
+
+Release 1.3 adds the overflow seen bit (``STATUS[3]``) and the metal revision
+in ``ID[15:8]``. The bench of release 1.2 is frozen in ``tb/``, so we carry
+the change as ``eco/nms_tb.patch``, which ``make eco-sources`` applies to a
+copy in the ECO's build folder together with the RTL patch. The ECO's design
+description names that copy. ``tb/nms_tb.sv`` as committed still checks
+release 1.2's RTL, and it fails on the patched RTL at both changed checks.
+
+The patch changes two existing checks, only as far as the specification
+does:
+
+* the unused bits check of ``STATUS`` covers bits 31:4 (31:3 before);
+* the ``ID`` check expects 0x4E4D_0107 (0x4E4D_0007 before).
+
+The bit is modelled from the bench's list status history. Between two reads,
+``LIST_STATUS`` may have taken any later entry whose list has ended, and it
+must have reached every entry that is due. Each taken word with bit 31 set
+sets the bit. The bench keeps every state (entry taken, bit) that the reads
+so far allow. A ``LIST_STATUS`` read keeps the states that hold its word, a
+``STATUS`` read keeps those whose bit it returned and then clears the bit,
+and ``presetn`` starts the model again at the cleared view. Every ``STATUS``
+read of all twelve runs is judged this way, and a read that no state allows
+fails. Seen from the ports, a skipped word cannot be told from one taken and
+replaced between two reads, so the model allows both.
+
+``test=overflow`` runs the vector file as before, with the poller reading
+through the overflow word, and then checks the bit on its own:
+
+* an overflow list lands, and ``STATUS`` reads 1 and then 0;
+* an overflow list and two lists without overflow land, and ``STATUS`` reads
+  1 and then 0;
+* six overflow lists under kept limit 1 land under 18 back-to-back
+  ``STATUS`` reads each, and exactly one read of each burst returns the bit;
+* ``rst_n`` of 9 and of 70 ``clk`` cycles follows an overflow word, and
+  ``STATUS`` reads 1 afterwards;
+* ``presetn`` follows an overflow word, and ``STATUS`` reads 0 afterwards.
+
+The bursts put a read's access phase on the capture edge without the bench
+knowing where that edge is. The bench holds the ``tlast`` beat until the list
+will end in one of three windows of one ``clk`` cycle, a third of a ``pclk``
+cycle apart, and runs each window twice, with the reads on either parity of
+``pclk`` edges. For a given phase of the list end the capture comes a fixed
+number of ``pclk`` edges later, so one parity meets it, and that number steps
+only once within a ``pclk`` cycle, so at least two windows hold it for both
+bursts. The bench fails if the ``tlast`` beat is not taken in the cycle it
+was offered for, or if the reads are not back to back. A probe of the patched
+RTL outside the bench saw the capture in the access phase of a read in three
+of the six bursts, one in each window.
+
+The reference model needs no change. It models the list rules and not the
+registers, and the overflow flag that it writes into every ``E`` record is
+the one the list status history already carries.
+
+Sign-off plants four faults of the new logic, each a patch in
+``tests/faults`` applied after the ECO's patches. Each was caught by the
+patched bench in poppy and again in sign-off's ``faults`` check (Verilator),
+and the clean patched RTL passes every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - caught by
+   * - ``eco_clear_wins``
+     - a read clears the bit in the cycle that a word with overflow lands
+     - ``test=overflow``, in one burst of each window
+   * - ``eco_core_reset_clears``
+     - ``rst_n`` clears the bit
+     - ``test=overflow``, after both ``rst_n`` lengths
+   * - ``eco_no_apb_reset``
+     - ``presetn`` leaves the bit
+     - ``test=overflow``, after ``presetn``
+   * - ``eco_no_revision``
+     - ``ID[15:8]`` reads 0
+     - ``test=apb``, at the first ``ID`` read
+
+The figures come from ``signoff run signoff/ponderosa_nms_eco.toml --only
+bench,coverage,mutants`` on the commit that added the patch, against
+release 1.2's whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 bench and RTL
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - kept boxes checked against the latency table
+     - 2,286
+     - 2,328 (``test=overflow`` 59, was 17)
+   * - RTL simulation time of the twelve runs
+     - 13.6 s
+     - 16.7 s
+   * - lines, branches
+     - 98.0%, 96.9%
+     - 98.0% (1,427 of 1,456), 96.9% (918 of 947)
+   * - mutants, all
+     - 27 of 30, one proved equivalent
+     - 27 of 30, one proved equivalent
+   * - mutants, control
+     - 15 of 20, one proved equivalent
+     - 15 of 20, one proved equivalent
+
+The mutant draw is the same as release 1.2's and so are the survivors. None
+of the drawn mutants falls in the overflow seen logic, which is why the four
+faults above are planted. The kept boxes were counted from poppy's runs of
+the twelve tests.
+
+``tb/reset_x/nms_reset_x_tb.sv`` is also frozen, and it still expects
+release 1.2's ``ID`` value. It passes on release 1.2's RTL and fails on the
+patched RTL at its ``ID`` read, so it does not check the ECO's RTL.
