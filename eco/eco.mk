@@ -10,8 +10,8 @@
 # own build folder lies in it. Its scripts run with BUILD set to that folder.
 ECO_BASE = build
 ECO_BUILD = $(ECO_BASE)/eco
-ECO_PATCHES = eco/nms_apb.patch eco/nms_tb.patch
-ECO_CHANGED = rtl/top/nms_apb.sv tb/nms_tb.sv
+ECO_PATCHES = eco/nms_apb.patch eco/nms_tb.patch eco/nms_reset_x_tb.patch
+ECO_CHANGED = rtl/top/nms_apb.sv tb/nms_tb.sv tb/reset_x/nms_reset_x_tb.sv
 ECO_STAGE = 7_eco
 # A deliberate bug for sign-off's fault runs, applied after the patches.
 ECO_FAULT ?=
