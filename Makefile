@@ -218,3 +218,22 @@ eco-gds: eco-route tile-gds
 
 eco-abstract: eco-route
 	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" abstract
+
+# HAND-OFF VIEWS OF THE ECO
+# The ECO's top with the base's tile, gathered in the ECO's build folder.
+# The check reads the base's whole run of the tile and the ECO's whole run
+# of the top, and holds the top's LEF to the base's, since a change in metal
+# moves no pin.
+ECO_SIGNOFF_RUN = $(ECO_BASE)/signoff/$(TOP)_eco.full
+ECO_VIEWS_MAKE = $(VIEWS_MAKE) BUILD=$(ECO_BUILD) TOP_LAST=$(ECO_STAGE) TILE_LAST=$(notdir $(ECO_TILE_LAST)) \
+  SIGNOFF_RUNS=$(ECO_BASE)/signoff TOP_RUN=$(ECO_SIGNOFF_RUN) BASE_LEF=$(ECO_BASE)/$(TOP)/views/$(TOP).lef \
+  SOURCE_FOLDERS="rtl constraints flow eco"
+.PHONY: eco-views eco-views-check eco-views-bad
+eco-views: eco-gds eco-abstract top-abstract
+	$(ECO_VIEWS_MAKE) -j $(THREADS) views
+
+eco-views-check: eco-views
+	$(ECO_VIEWS_MAKE) views-check
+
+eco-views-bad: eco-views
+	$(ECO_VIEWS_MAKE) bad

@@ -12,11 +12,26 @@ VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_DIR = $(BUILD)/views
 WORK_DIR = $(BUILD)/checks/views
-SIGNOFF_RUNS = $(BUILD)/signoff
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(GEOM_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(SCORE_MACRO).lib
 SESSION_SCRIPTS = scripts/flat_timing/read_design.tcl flow/common/libraries.tcl scripts/views/paths.tcl
 # Paths that start or end at these macros rest on their typical view alone.
 export TYPICAL_ONLY_MACROS = $(GEOM_MACRO) $(SCORE_MACRO)
+
+# LAST DATABASES AND SIGN-OFF RUNS
+# Each level's views come from the last database of its flow, a stage name
+# under the level's results, and are checked against the whole sign-off run
+# of that database. An ECO names its own top and its own run. Where a base
+# LEF is named, the top's LEF must equal it, since an ECO in metal moves no pin.
+TILE_LAST ?= 6_final
+TOP_LAST ?= 6_final
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+TILE_RUN ?= $(SIGNOFF_RUNS)/$(TILE).full
+TOP_RUN ?= $(SIGNOFF_RUNS)/$(TOP).full
+BASE_LEF ?=
+SOURCE_FOLDERS ?= rtl constraints flow
+is_top = $(filter $(TOP),$(1))
+last = $(BUILD)/$(1)/results/$(if $(call is_top,$(1)),$(TOP_LAST),$(TILE_LAST))
+signoff_run = $(if $(call is_top,$(1)),$(TOP_RUN),$(TILE_RUN))
 
 # Sign-off names its corners by process.
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
@@ -32,14 +47,13 @@ COMBINATIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(m
 # A level is read from its routed netlist and SPEF, the top with the tile's
 # Liberty at the session's corner. The tile's sessions read no views, since
 # a loaded tile view would take the place of the tile's netlist.
-results = $(BUILD)/$(1)/results
-level_inputs = $(call results,$(1))/6_final.v $(call results,$(1))/6_final.spef \
+level_inputs = $(call last,$(1)).v $(call last,$(1)).spef \
   $(if $(filter $(TOP),$(1)),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TILE)/views/$(TILE)_$(corner).lib))
 level_libs = $(if $(filter $(TOP),$(1)),$(BUILD)/$(TILE)/views/$(TILE)_$(2).lib $(MACRO_LIBS))
 define level_env
 CORNERS=$(2) SLOW_EXTRA_LIBS="$(call level_libs,$(1),slow)" TYPICAL_EXTRA_LIBS="$(call level_libs,$(1),typical)" \
-FAST_EXTRA_LIBS="$(call level_libs,$(1),fast)" TIMING_NETLISTS=$(call results,$(1))/6_final.v TIMING_TOP=$(1) \
-TIMING_SPEF=$(call results,$(1))/6_final.spef TIMING_BLOCK= TIMING_BLOCK_SPEF=
+FAST_EXTRA_LIBS="$(call level_libs,$(1),fast)" TIMING_NETLISTS=$(call last,$(1)).v TIMING_TOP=$(1) \
+TIMING_SPEF=$(call last,$(1)).spef TIMING_BLOCK= TIMING_BLOCK_SPEF=
 endef
 
 # One session in folder $(1) with the environment $(2), script $(3) and tool $(4).
@@ -53,7 +67,7 @@ ONE_THREAD_STA = sta -no_splash -exit -threads 1
 ONE_THREAD_PNR = laypnr -exit -no_splash -threads 1
 
 # A missing result of the flow or of sign-off fails the views.
-$(BUILD)/%.v $(BUILD)/%.spef $(BUILD)/%.lib $(BUILD)/%.lef $(BUILD)/%.gds $(BUILD)/%.tsv:
+$(BUILD)/%.v $(BUILD)/%.spef $(BUILD)/%.lib $(BUILD)/%.lef $(BUILD)/%.gds $(BUILD)/%.tsv $(TILE_RUN)/%.tsv $(TOP_RUN)/%.tsv:
 	@echo "views: FAIL, $@ is missing"
 	@exit 1
 
@@ -81,13 +95,13 @@ STANDALONE_SDC = $(foreach level,$(LEVELS),$(foreach combination,$(COMBINATIONS)
 # Each level's GDS, LEF, Liberty at each corner, routed netlist and SPEF. The
 # tile's views come from its own abstract step, the top's from its own.
 define copy_rules
-$(VIEW_DIR)/$(1)/$(1).gds: $(call results,$(1))/6_final.gds
+$(VIEW_DIR)/$(1)/$(1).gds: $(call last,$(1)).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEW_DIR)/$(1)/$(1).v: $(call results,$(1))/6_final.v
+$(VIEW_DIR)/$(1)/$(1).v: $(call last,$(1)).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEW_DIR)/$(1)/$(1).spef: $(call results,$(1))/6_final.spef
+$(VIEW_DIR)/$(1)/$(1).spef: $(call last,$(1)).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(VIEW_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
@@ -104,7 +118,7 @@ COPIED = $(foreach level,$(LEVELS),$(foreach kind,gds v spef lef,$(VIEW_DIR)/$(l
 
 # The top's GDS must hold every tile's layout.
 $(VIEW_DIR)/$(TOP)/gds_check.txt: $(VIEW_DIR)/$(TOP)/$(TOP).gds $(VIEW_DIR)/$(TILE)/$(TILE).gds $(GDS_CHECK)
-	python3 $(GDS_CHECK) --gds $< --def $(call results,$(TOP))/6_final.def \
+	python3 $(GDS_CHECK) --gds $< --def $(call last,$(TOP)).def \
 	  --block $(TILE)=$(VIEW_DIR)/$(TILE)/$(TILE).gds > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 
@@ -115,8 +129,8 @@ $(VIEW_DIR)/$(TOP)/latency_table.csv: rtl/nms_pkg.sv scripts/latency_table.py
 $(VIEW_DIR)/README.txt: scripts/views/README.txt $(COPIED) $(STANDALONE_SDC)
 	cp $< $@.new
 	@echo "" >> $@.new
-	@echo "Made from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl constraints flow || echo ' with local changes')." >> $@.new
-	@$(foreach level,$(LEVELS),echo "The $(level) layout is $(call results,$(level))/6_final.odb of $$(date -u -r $(call results,$(level))/6_final.odb '+%Y-%m-%d %H:%M UTC')." >> $@.new;)
+	@echo "Made from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(SOURCE_FOLDERS) || echo ' with local changes')." >> $@.new
+	@$(foreach level,$(LEVELS),echo "The $(level) layout is $(call last,$(level)).odb of $$(date -u -r $(call last,$(level)).odb '+%Y-%m-%d %H:%M UTC')." >> $@.new;)
 	mv $@.new $@
 
 views: $(COPIED) $(STANDALONE_SDC) $(VIEW_DIR)/$(TOP)/gds_check.txt $(VIEW_DIR)/$(TOP)/latency_table.csv $(VIEW_DIR)/README.txt
@@ -126,7 +140,7 @@ views: $(COPIED) $(STANDALONE_SDC) $(VIEW_DIR)/$(TOP)/gds_check.txt $(VIEW_DIR)/
 # CHECK SESSIONS
 # Each level at each mode and corner, once with the committed constraints and
 # once with the handed-over ones, on the endpoints of sign-off's whole run.
-signoff_report = $(SIGNOFF_RUNS)/$(1).full/timing/$(call mode,$(2))/$(call signoff_corner,$(call corner,$(2)))/sta.tsv
+signoff_report = $(call signoff_run,$(1))/timing/$(call mode,$(2))/$(call signoff_corner,$(call corner,$(2)))/sta.tsv
 
 define check_rules
 $(WORK_DIR)/$(1)/$(2)/endpoints.txt: $(call signoff_report,$(1),$(2))
@@ -150,7 +164,7 @@ $(WORK_DIR)/$(1)/$(2)/model/ports.tsv: $(VIEW_DIR)/$(1)/$(1).$(call mode,$(2)).$
 endef
 $(foreach level,$(LEVELS),$(foreach combination,$(COMBINATIONS),$(eval $(call check_rules,$(level),$(combination)))))
 
-$(WORK_DIR)/%/wrapper.v: $(BUILD)/%/results/6_final.v scripts/views/wrapper.py
+$(WORK_DIR)/%/wrapper.v: $$(call last,$$*).v scripts/views/wrapper.py
 	@mkdir -p $(@D)
 	python3 scripts/views/wrapper.py --netlist $< --module $* --out $@
 
@@ -164,9 +178,9 @@ $(WORK_DIR)/boundary/$(1)/model/boundary.tsv: $(VIEW_DIR)/$(TOP)/$(TOP).$(call m
 	$$(call session,$$(@D),$(call level_env,$(TOP),$(call corner,$(1))) TIMING_SDC=$$< BOUNDARY_CELL=$(TILE),scripts/views/boundary.tcl,$(ONE_THREAD_PNR))
 
 $(WORK_DIR)/boundary/$(1)/flat/boundary.tsv: $(VIEW_DIR)/$(TOP)/$(TOP).$(call mode,$(1)).$(call corner,$(1)).sdc \
-  $(call results,$(TILE))/6_final.v $(call results,$(TILE))/6_final.spef $(call level_inputs,$(TOP)) \
+  $(call last,$(TILE)).v $(call last,$(TILE)).spef $(call level_inputs,$(TOP)) \
   scripts/views/boundary.tcl $(SESSION_SCRIPTS)
-	$$(call session,$$(@D),CORNERS=$(call corner,$(1)) SLOW_EXTRA_LIBS="$(MACRO_LIBS)" TYPICAL_EXTRA_LIBS="$(MACRO_LIBS)" FAST_EXTRA_LIBS="$(MACRO_LIBS)" TIMING_NETLISTS="$(call results,$(TILE))/6_final.v $(call results,$(TOP))/6_final.v" TIMING_TOP=$(TOP) TIMING_SPEF=$(call results,$(TOP))/6_final.spef TIMING_BLOCK=$(TILE) TIMING_BLOCK_SPEF=$(call results,$(TILE))/6_final.spef TIMING_SDC=$$< BOUNDARY_CELL=$(TILE),scripts/views/boundary.tcl,$(ONE_THREAD_PNR))
+	$$(call session,$$(@D),CORNERS=$(call corner,$(1)) SLOW_EXTRA_LIBS="$(MACRO_LIBS)" TYPICAL_EXTRA_LIBS="$(MACRO_LIBS)" FAST_EXTRA_LIBS="$(MACRO_LIBS)" TIMING_NETLISTS="$(call last,$(TILE)).v $(call last,$(TOP)).v" TIMING_TOP=$(TOP) TIMING_SPEF=$(call last,$(TOP)).spef TIMING_BLOCK=$(TILE) TIMING_BLOCK_SPEF=$(call last,$(TILE)).spef TIMING_SDC=$$< BOUNDARY_CELL=$(TILE),scripts/views/boundary.tcl,$(ONE_THREAD_PNR))
 endef
 $(foreach combination,$(COMBINATIONS),$(eval $(call boundary_rules,$(combination))))
 
@@ -197,12 +211,16 @@ BOUNDARY_ARGUMENTS = $(foreach combination,$(COMBINATIONS),\
 
 # Each level's LEF against its routed DEF: outline, and every pin's
 # direction, use, layers and rectangles.
-LEF_ARGUMENTS = $(foreach level,$(LEVELS),--level $(level)=$(VIEW_DIR)/$(level)/$(level).lef,$(call results,$(level))/6_final.def)
+LEF_ARGUMENTS = $(foreach level,$(LEVELS),--level $(level)=$(VIEW_DIR)/$(level)/$(level).lef,$(call last,$(level)).def)
 
 # Each level's handed-over SPEF against the parasitics of sign-off's whole
 # run at every corner.
-SPEF_ARGUMENTS = $(foreach level,$(LEVELS),--level $(level)=$(VIEW_DIR)/$(level)/$(level).spef,$(subst $(eval) ,$(comma),$(foreach corner,SS TT FF,$(SIGNOFF_RUNS)/$(level).full/parasitics/$(corner).spef)))
+SPEF_ARGUMENTS = $(foreach level,$(LEVELS),--level $(level)=$(VIEW_DIR)/$(level)/$(level).spef,$(subst $(eval) ,$(comma),$(foreach corner,SS TT FF,$(call signoff_run,$(level))/parasitics/$(corner).spef)))
 comma = ,
+
+# The top's LEF against the base's, where a base is named.
+BASE_LEF_CHECK = python3 scripts/views/compare_base_lef.py --report $(VIEW_DIR)/check_base_lef.txt \
+  --level $(TOP)=$(VIEW_DIR)/$(TOP)/$(TOP).lef,$(BASE_LEF) || status=1;
 
 views-check:
 	@$(MAKE) --no-print-directory -f scripts/views/views.mk -k -j $(THREADS) check-sessions; status=$$?; \
@@ -213,14 +231,15 @@ views-check:
 	  $(MODEL_ARGUMENTS) $(BOUNDARY_ARGUMENTS) || status=1; \
 	python3 scripts/views/compare_lef.py --report $(VIEW_DIR)/check_lef.txt $(LEF_ARGUMENTS) || status=1; \
 	python3 scripts/views/compare_spef.py --report $(VIEW_DIR)/check_spef.txt $(SPEF_ARGUMENTS) || status=1; \
-	exit $$status
+	$(if $(BASE_LEF),$(BASE_LEF_CHECK))exit $$status
 
 
 # BAD INPUTS
 # The tile's func constraints at the slow corner resolved with a clock
 # arrival 20 ps late must fail against the committed constraints, a missing
 # sign-off table must fail the comparison, and the tile's fast model timed
-# at the slow corner must fail as optimistic.
+# at the slow corner must fail as optimistic. Where a base LEF is named, the
+# top's LEF with one pin shape moved must fail against it too.
 BAD_DIR = $(WORK_DIR)/bad
 BAD_SESSION = $(BAD_DIR)/$(TILE)/func_slow
 
@@ -276,7 +295,7 @@ bad: $(BAD_SESSION)/handed/slacks.tsv $(WORK_DIR)/$(TILE)/func_slow/committed/sl
 	  print(re.sub(r"RECT +([\d.]+) ", lambda m: f"RECT {float(m.group(1)) + 0.01:.3f} ", text, count=1), end="")' \
 	  $(VIEW_DIR)/$(TOP)/$(TOP).lef > $(BAD_DIR)/shifted_pin.lef
 	@if python3 scripts/views/compare_lef.py --report $(BAD_DIR)/shifted_pin.txt \
-	  --level $(TOP)=$(BAD_DIR)/shifted_pin.lef,$(call results,$(TOP))/6_final.def > $(BAD_DIR)/shifted_pin.log; then \
+	  --level $(TOP)=$(BAD_DIR)/shifted_pin.lef,$(call last,$(TOP)).def > $(BAD_DIR)/shifted_pin.log; then \
 	  echo "views bad input, one pin shape shifted by 10 nm in the LEF: FAIL, the check passed it"; exit 1; \
 	elif grep -q "^FAIL .*is in the LEF only" $(BAD_DIR)/shifted_pin.txt; then \
 	  echo "views bad input, one pin shape shifted by 10 nm in the LEF: PASS, the check fails it"; \
@@ -287,10 +306,23 @@ bad: $(BAD_SESSION)/handed/slacks.tsv $(WORK_DIR)/$(TILE)/func_slow/committed/sl
 	  print(re.sub(r"^(\*D_NET \S+ )([\d.e-]+)", lambda m: m.group(1) + str(float(m.group(2)) * 1.01), text, count=1, flags=re.M), end="")' \
 	  $(VIEW_DIR)/$(TILE)/$(TILE).spef > $(BAD_DIR)/scaled_net.spef
 	@if python3 scripts/views/compare_spef.py --report $(BAD_DIR)/scaled_net.txt \
-	  --level $(TILE)=$(BAD_DIR)/scaled_net.spef,$(SIGNOFF_RUNS)/$(TILE).full/parasitics/SS.spef > $(BAD_DIR)/scaled_net.log; then \
+	  --level $(TILE)=$(BAD_DIR)/scaled_net.spef,$(TILE_RUN)/parasitics/SS.spef > $(BAD_DIR)/scaled_net.log; then \
 	  echo "views bad input, one net's capacitance 1% high in the SPEF: FAIL, the check passed it"; exit 1; \
 	elif grep -q "^FAIL .*sign-off's" $(BAD_DIR)/scaled_net.txt; then \
 	  echo "views bad input, one net's capacitance 1% high in the SPEF: PASS, the check fails it"; \
 	else \
 	  echo "views bad input, one net's capacitance 1% high in the SPEF: FAIL, the check failed otherwise"; exit 1; \
 	fi
+	$(if $(BASE_LEF),$(BASE_LEF_BAD))
+
+define BASE_LEF_BAD
+@if python3 scripts/views/compare_base_lef.py --report $(BAD_DIR)/shifted_pin_base.txt \
+  --level $(TOP)=$(BAD_DIR)/shifted_pin.lef,$(BASE_LEF) > $(BAD_DIR)/shifted_pin_base.log; then \
+  echo "views bad input, one pin shape shifted by 10 nm against the base's LEF: FAIL, the check passed it"; exit 1; \
+elif grep -q "^FAIL .*differs from the base's" $(BAD_DIR)/shifted_pin_base.txt; then \
+  grep -m 2 "^FAIL" $(BAD_DIR)/shifted_pin_base.txt; \
+  echo "views bad input, one pin shape shifted by 10 nm against the base's LEF: PASS, the check fails it"; \
+else \
+  echo "views bad input, one pin shape shifted by 10 nm against the base's LEF: FAIL, the check failed otherwise"; exit 1; \
+fi
+endef
