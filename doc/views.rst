@@ -179,3 +179,107 @@ pins of the tile on M5, 278 of the top on M4 to M9, PASS).
 
 Paths that start or end at an SRAM rest on its typical view and are
 estimates. Power was not compared.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top in metal alone: spare cluster 11 carries the
+overflow seen bit (``STATUS[3]``) and the metal revision (``ID[15:8]``),
+and the tile is release 1.2's. ``make eco-views`` gathers the views of the
+ECO's top (``7_eco`` in ``build/eco``, with the abstract of ``make
+eco-abstract``) and of the base's tile into ``build/eco/views``. ``make
+eco-views-check`` runs every check above, with the base's whole run of the
+tile and the ECO's whole run of the top (``build/signoff/ponderosa_nms_eco.full``).
+It also holds the top's LEF to the base's, line for line apart from the
+comment that names the writing tool, because a change in metal must leave
+the outline, every pin and every obstruction where they were. ``make
+eco-views-bad`` runs the bad inputs above on the ECO's views, and adds the
+top's LEF with one pin shape moved by 10 nm, which the comparison with the
+base's LEF must fail.
+
+The views read each level's last database and whole run through settings of
+``scripts/views/views.mk``, which the ``eco-`` goals set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.2 (default)
+     - release 1.3
+   * - ``TILE_LAST``, ``TOP_LAST``
+     - ``6_final``, ``6_final``
+     - ``6_final`` (the base's tile, through the ECO folder's link), ``7_eco``
+   * - ``TILE_RUN``
+     - ``build/signoff/nms_tile.full``
+     - the same
+   * - ``TOP_RUN``
+     - ``build/signoff/ponderosa_nms.full``
+     - ``build/signoff/ponderosa_nms_eco.full``
+   * - ``BASE_LEF``
+     - none
+     - ``build/ponderosa_nms/views/ponderosa_nms.lef``
+
+Against release 1.2's views, every view of the tile, the top's LEF, the GDS
+check and the latency table are unchanged. The top's other views change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - ``ponderosa_nms.v``
+     - six new nets join seven cells of spare cluster 11 (the flop, the
+       AOI, the OAI, both inverters, a NAND and a NOR) to the read path,
+       and the output buffers of ``apb_prdata[3]`` and ``apb_prdata[8]``
+       take the new logic's outputs
+   * - ``ponderosa_nms.spef``
+     - extracted from the ECO's DEF, 486 lines longer (1,240,102)
+   * - ``ponderosa_nms.gds``
+     - the ECO's wires and vias
+   * - ``ponderosa_nms_*.lib``
+     - clock-to-output of ``apb_prdata[3]`` and ``apb_prdata[8]`` up to
+       116 ps later at SS (at 20 ps input slew and 5.76 fF), the other
+       ``pclk`` outputs (read data, ``apb_pready``, ``apb_pslverr``) up to
+       53 ps later, ``scan_out[4]`` up to 15 ps later, ``pclk``'s
+       minimum period 811.9 ps instead of 783.2 ps, and the setup of
+       ``apb_psel``, ``apb_penable`` and ``apb_pwrite`` 1.2 ps longer.
+       Every other arc is within 1 ps of release 1.2's
+   * - ``ponderosa_nms.MODE.CORNER.sdc``
+     - the reference arrivals, by at most 0.08 ps (``pclk``, SS)
+
+The new logic taps nets of the read path that every read data bit shares,
+one of them with 26 loads, and its wires to the cluster add load to them.
+Sign-off sees the same: ``apb_prdata[27]`` has 55 ps less setup slack at SS
+than in release 1.2, with 4.29 ns left. The spare flop sits on scan chain 4,
+and its output now drives the new logic too, which slows ``scan_out[4]``.
+
+``make eco-views eco-views-check`` at commit ``bc802ee`` ran on the ECO's
+layout against a whole sign-off run of that layout that was made before
+the release run (``build/signoff/ponderosa_nms_eco.trial1``, given as
+``ECO_SIGNOFF_RUN``), and passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.3
+   * - constraints against sign-off
+     - worst slack equal to the whole run's within 0.01 ps in all 12
+       sessions, the top's endpoints within 2.02 ps, handed-over and
+       committed constraints within 0.001 ps; the top's worst slacks are
+       release 1.2's (setup +46.48 ps at SS, hold +7.83 ps at FF)
+   * - tile boundary
+     - as in release 1.2, largest gap -2.00 ps, none over 5 ps
+   * - top ports
+     - none optimistic over 5 ps; setup of ``apb_prdata[0]`` and
+       ``apb_prdata[1]`` 14.9 ps pessimistic at SS (7.0 ps in release 1.2),
+       hold of the ``apb_pwdata`` inputs up to 14.5 ps pessimistic as before
+   * - LEF against the ECO's DEF
+     - 278 pins, 1,821 shapes, PASS
+   * - LEF against the base's
+     - equal on all 3,818 lines apart from the tool's, PASS
+   * - SPEF
+     - equal to sign-off's at SS, TT and FF on 1,240,102 lines, PASS
+
+``make eco-views-bad`` failed each comparison on its bad input, the moved
+pin shape against the base's LEF included.
