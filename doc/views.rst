@@ -253,10 +253,10 @@ Sign-off sees the same: ``apb_prdata[27]`` has 55 ps less setup slack at SS
 than in release 1.2, with 4.29 ns left. The spare flop sits on scan chain 4,
 and its output now drives the new logic too, which slows ``scan_out[4]``.
 
-``make eco-views eco-views-check`` at commit ``bc802ee`` ran on the ECO's
-layout against a whole sign-off run of that layout that was made before
-the release run (``build/signoff/ponderosa_nms_eco.trial1``, given as
-``ECO_SIGNOFF_RUN``), and passed every check:
+``make eco-views eco-views-check`` at commit ``dd46a26`` passed every
+check against the ECO's whole run (``ponderosa_nms_eco.full``, with timing
+tables and parasitics equal to those of an earlier trial run of the same
+layout, which gave the same reports):
 
 .. list-table::
    :header-rows: 1
@@ -281,5 +281,5 @@ the release run (``build/signoff/ponderosa_nms_eco.trial1``, given as
    * - SPEF
      - equal to sign-off's at SS, TT and FF on 1,240,102 lines, PASS
 
-``make eco-views-bad`` failed each comparison on its bad input, the moved
-pin shape against the base's LEF included.
+``make eco-views-bad`` at the same commit failed each comparison on its
+bad input, the moved pin shape against the base's LEF included.
