@@ -31,7 +31,7 @@ masks:
 	$(SUMMARY) $(MASK_DIR)/masks.txt; exit $$status
 
 # The same comparison as a flat XOR of every layer over the whole top, in
-# tiles. It took 13 minutes on 4 threads, against 15 s for masks.
+# tiles. It took 12 minutes on 4 threads, against 12 s for masks.
 masks-flat:
 	@mkdir -p $(MASK_DIR)
 	@$(MASK_CHECK) --flat --threads $(THREADS) --base $(BASE_GDS) --changed $(ECO_GDS) \
