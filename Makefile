@@ -237,3 +237,60 @@ eco-views-check: eco-views
 
 eco-views-bad: eco-views
 	$(ECO_VIEWS_MAKE) bad
+
+# OWN CHECKS OF THE ECO
+# Each check's make file runs under ECO_CHECK_SETTINGS (eco/eco.mk), on the
+# ECO's top (7_eco) and the patched sources with the base's tile, and writes
+# to $(ECO_BUILD)/checks. The base's checks above stay on release 1.2's
+# layouts and RTL.
+.PHONY: eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing eco-targets
+.PHONY: eco-layout-hashes check-eco-layout eco-own-checks eco-checks-bad
+
+eco-equiv: eco-synth eco-gds
+	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) equiv
+
+eco-xcheck: eco-sources
+	$(CHECK_MAKE) tb/reset_x/xcheck.mk $(ECO_CHECK_SETTINGS) xcheck
+
+eco-latency: eco-sources
+	$(CHECK_MAKE) tb/latency.mk $(ECO_CHECK_SETTINGS) latency
+
+eco-scan-sim: tile-place eco-gds
+	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top $(ECO_CHECK_SETTINGS) scan
+
+eco-flat-timing: tile-route eco-gds
+	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk $(ECO_CHECK_SETTINGS) flat-timing
+
+eco-targets: tile-route eco-gds
+	$(CHECK_MAKE) scripts/targets/targets.mk $(ECO_CHECK_SETTINGS) targets
+
+# The ECO's synthesis and layout files have their own hash list beside the
+# base's, which stays release 1.2's.
+ECO_HASH_FILE = runs/layout_hashes_eco.txt
+ECO_HASH_SOURCE = the ECO build of commit $(shell git rev-parse --short HEAD)
+ECO_LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py --build $(ECO_BUILD) --scope eco
+eco-layout-hashes: eco-synth eco-gds
+	$(ECO_LAYOUT_HASHES) --write $(ECO_HASH_FILE) --source "$(ECO_HASH_SOURCE)"
+
+check-eco-layout: eco-synth eco-gds
+	$(ECO_LAYOUT_HASHES) --check $(ECO_HASH_FILE)
+
+ECO_OWN_CHECKS = eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing eco-targets eco-layout-hashes
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+# Each of the ECO's checks once on a bad input, where it must fail: among
+# them the ECO's netlist with spare cluster 11's flop's D back on its tie.
+ECO_CHECKS_BAD_LAYOUT = $(if $(filter row,$(FLOORPLAN)),row-bad,station-bad)
+eco-checks-bad: eco-synth eco-gds tile-place tile-route
+	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) tie-bad
+	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) bad
+	$(CHECK_MAKE) tb/reset_x/xcheck.mk $(ECO_CHECK_SETTINGS) bad
+	$(CHECK_MAKE) tb/latency.mk $(ECO_CHECK_SETTINGS) bad
+	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top $(ECO_CHECK_SETTINGS) bad
+	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top $(ECO_CHECK_SETTINGS) spare-bad
+	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk $(ECO_CHECK_SETTINGS) bad
+	$(CHECK_MAKE) scripts/targets/targets.mk $(ECO_CHECK_SETTINGS) bad
+	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top $(ECO_CHECK_SETTINGS) $(ECO_CHECKS_BAD_LAYOUT) spares-bad
+	@mkdir -p $(ECO_BUILD)/checks
+	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' $(ECO_HASH_FILE) > $(ECO_BUILD)/checks/layout_hashes_bad.txt
+	! $(ECO_LAYOUT_HASHES) --check $(ECO_BUILD)/checks/layout_hashes_bad.txt

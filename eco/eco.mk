@@ -26,6 +26,13 @@ ECO_LISTS = rtl/files.f tb/files.f
 ECO_TILE_LAST = $(ECO_BASE)/nms_tile/results/6_final
 ECO_TOP_LAST = $(ECO_BUILD)/ponderosa_nms/results/$(ECO_STAGE)
 
+# OWN CHECKS
+# A check's make file reads the ECO's top, the base's tile and the patched
+# sources under these settings, and writes to $(ECO_BUILD)/checks. The base's
+# build folder holds the stages before the ECO (scripts/check_inputs.mk).
+ECO_CHECK_SETTINGS = BUILD=$(ECO_BUILD) BASE_BUILD=$(ECO_BASE) TOP_LAST=$(ECO_STAGE) \
+  TILE_LAST=$(notdir $(ECO_TILE_LAST)) SOURCES=eco
+
 # PATCHED SOURCES
 # The copies are rewritten only when their text changes, so that a step that
 # reads them is remade by content. The hardened tile is the base's, which

@@ -6,13 +6,18 @@ include tools/equiv.mk
 include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
+# TOP_LAST, TILE_LAST and SOURCES pick the layout and the RTL that the check
+# reads (scripts/check_inputs.mk).
+include scripts/check_inputs.mk
+VERILOG_FILES := $(call sources,$(VERILOG_FILES))
+
 RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
 CHECK_DIR := $(shell mkdir -p $(BUILD)/checks/equiv && cd $(BUILD)/checks/equiv && pwd -P)/$(DESIGN_NAME)
 STAGES_DIR = $(realpath $(BUILD)/$(DESIGN_NAME)/synth/stages)
 SCAN_OUTPUT = scan_out
 
 # Netlists to prove, by flow stage. Layout stages are written from their DEF.
-EQUIV_STAGES ?= 1_synth 3_3_place
+EQUIV_STAGES ?= 1_synth $(call placed_or_last,$(call level_last,$(LEVEL)))
 netlist = $(if $(filter 1_synth,$(1)),$(RESULTS_DIR)/1_synth.v,$(CHECK_DIR)/netlists/$(1).v)
 
 # LIBRARIES AND CLOCKS
@@ -24,7 +29,7 @@ EQUIV_LIBS = $(foreach vt,$(ASAP7_VTS),$(foreach group,SEQ INVBUF SIMPLE AO OA, 
 EQUIV_CLOCKS := $(shell python3 -c "import json; \
   print(' '.join(clock['port'] for clock in json.load(open('designs/$(DESIGN_NAME).json'))['clocks']))")
 
-.PHONY: equiv bad
+.PHONY: equiv bad tie-bad
 equiv: $(foreach stage,$(EQUIV_STAGES),run-$(stage))
 
 .SECONDEXPANSION:
@@ -90,5 +95,31 @@ bad: $(CHECK_DIR)/bad/in/net.v $(CHECK_DIR)/bad/in/ref.v $(CHECK_DIR)/bad/job.ya
 	  echo "equiv $(DESIGN_NAME) bad netlist: PASS, the check fails it as $$verdict ($$seconds s)"; \
 	else \
 	  echo "equiv $(DESIGN_NAME) bad netlist: FAIL, $$verdict ($$seconds s), see $(CHECK_DIR)/bad/$(EQUIV_LOG)"; \
+	  exit 1; \
+	fi
+
+# SPARE PIN BACK ON ITS TIE
+# The last netlist with one pin that an ECO took off its spare cluster's tie
+# net put back on that net must be found different. TIE_BAD_PIN names the
+# pin as INSTANCE.PIN and TIE_BAD_NET the tie net.
+TIE_BAD_PIN ?= spare_11_flop.D
+TIE_BAD_NET ?= spare_11_lo
+TIE_BAD_STAGE = $(lastword $(EQUIV_STAGES))
+tie_bad_cell = $(basename $(TIE_BAD_PIN))
+tie_bad_port = $(patsubst .%,%,$(suffix $(TIE_BAD_PIN)))
+
+$(CHECK_DIR)/tie_bad/in/net.v: $(CHECK_DIR)/$(TIE_BAD_STAGE)/in/net.v scripts/equiv/edit_once.py
+	@mkdir -p $(@D)
+	python3 scripts/equiv/edit_once.py --pattern '(\s$(tie_bad_cell)\s*\([^;]*?\.$(tie_bad_port)\()\s*(?!$(TIE_BAD_NET)\s*\))[^()]*?\s*\)' \
+	  --replace '\g<1>$(TIE_BAD_NET))' $< $@
+
+tie-bad: $(CHECK_DIR)/tie_bad/in/net.v $(CHECK_DIR)/tie_bad/in/ref.v $(CHECK_DIR)/tie_bad/job.yaml
+	@start=$$(date +%s); $(call equiv_run,$(CHECK_DIR)/tie_bad); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); verdict=$$($(call equiv_verdict,$$status)); \
+	$(call equiv_excerpt,$(CHECK_DIR)/tie_bad); \
+	if [ $$status -eq $(EQUIV_DIFFERENT) ]; then \
+	  echo "equiv $(DESIGN_NAME) $(TIE_BAD_STAGE) with $(TIE_BAD_PIN) on $(TIE_BAD_NET): PASS, the check fails it as $$verdict ($$seconds s)"; \
+	else \
+	  echo "equiv $(DESIGN_NAME) $(TIE_BAD_STAGE) with $(TIE_BAD_PIN) on $(TIE_BAD_NET): FAIL, $$verdict ($$seconds s), see $(CHECK_DIR)/tie_bad/$(EQUIV_LOG)"; \
 	  exit 1; \
 	fi

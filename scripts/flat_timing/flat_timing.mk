@@ -5,15 +5,21 @@ include tools/tools.mk
 include flow/common/config.mk
 include flow/top/config.mk
 
+# TOP_LAST and TILE_LAST pick the layouts that are timed
+# (scripts/check_inputs.mk).
+include scripts/check_inputs.mk
+
 # The results may come from a copy, while the flow rewrites its own.
 RESULTS_ROOT = $(BUILD)
 CHECK_DIR = $(BUILD)/checks/flat_timing
 TILE_RESULTS = $(RESULTS_ROOT)/$(TILE_NAME)/results
 TOP_RESULTS = $(RESULTS_ROOT)/$(DESIGN_NAME)/results
+TILE_FINAL = $(TILE_RESULTS)/$(TILE_LAST)
+TOP_FINAL = $(TOP_RESULTS)/$(TOP_LAST)
 MODES = func shift
 TIMING_CORNERS = slow typical fast
 SESSIONS = $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(MODES),$(corner)_$(mode)))
-DESIGN_INPUTS = $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef
+DESIGN_INPUTS = $(TILE_FINAL).v $(TOP_FINAL).v $(TILE_FINAL).spef $(TOP_FINAL).spef
 SCRIPTS = scripts/flat_timing/flat_timing.tcl scripts/flat_timing/read_design.tcl flow/common/libraries.tcl
 
 .PHONY: flat-timing sessions bad
@@ -28,11 +34,11 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(GEOM_MACRO).lib $(PLATFORM_DIR)/lib/NLDM
 define session
 @test -n "$(STA)" || (echo "flat-timing: FAIL, tools/tools.mk names no STA command"; exit 1)
 @rm -rf $(1) && mkdir -p $(1)
-@stat -c "%n %Y" $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(4) > $(1)/inputs.txt
+@stat -c "%n %Y" $(TILE_FINAL).v $(TOP_FINAL).v $(TOP_FINAL).spef $(4) > $(1)/inputs.txt
 @start=$$(date +%s); \
 CORNERS=$(2) SLOW_EXTRA_LIBS="$(MACRO_LIBS)" TYPICAL_EXTRA_LIBS="$(MACRO_LIBS)" FAST_EXTRA_LIBS="$(MACRO_LIBS)" \
-TIMING_NETLISTS="$(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v" TIMING_TOP=$(DESIGN_NAME) \
-TIMING_SPEF=$(TOP_RESULTS)/6_final.spef TIMING_BLOCK=$(TILE_NAME) TIMING_BLOCK_SPEF=$(4) \
+TIMING_NETLISTS="$(TILE_FINAL).v $(TOP_FINAL).v" TIMING_TOP=$(DESIGN_NAME) \
+TIMING_SPEF=$(TOP_FINAL).spef TIMING_BLOCK=$(TILE_NAME) TIMING_BLOCK_SPEF=$(4) \
 TIMING_SDC=$(3) TIMING_DIR=$(1) $(STA) scripts/flat_timing/flat_timing.tcl > $(1)/session.log 2>&1; \
 status=$$?; echo "flat-timing $(notdir $(1)): session exit $$status ($$(( $$(date +%s) - start )) s)"; \
 test $$status -eq 0 || (grep -m 5 "^Error" $(1)/session.log; exit 1)
@@ -42,7 +48,7 @@ corner = $(word 1,$(subst _, ,$(1)))
 mode = $(word 2,$(subst _, ,$(1)))
 
 $(CHECK_DIR)/%/session.done: constraints/$(DESIGN_NAME).$$(call mode,$$*).sdc $(DESIGN_INPUTS) $(SCRIPTS)
-	$(call session,$(@D),$(call corner,$*),$<,$(TILE_RESULTS)/6_final.spef)
+	$(call session,$(@D),$(call corner,$*),$<,$(TILE_FINAL).spef)
 	@touch $@
 
 # A missing result of the flow fails the check.
@@ -81,7 +87,7 @@ $(BAD_DIR)/half_period.sdc: constraints/$(DESIGN_NAME).func.sdc
 	awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { $$5 = $$5 / 2 } { print }' $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" -eq 1 || (echo "flat-timing bad input: FAIL, no clk period in $<"; exit 1)
 
-$(BAD_DIR)/one_net.spef: $(TILE_RESULTS)/6_final.spef
+$(BAD_DIR)/one_net.spef: $(TILE_FINAL).spef
 	@mkdir -p $(@D)
 	awk '{ print } /^\*END$$/ { exit }' $< > $@
 
@@ -108,7 +114,7 @@ bad: $(BAD_DIR)/half_period.sdc $(BAD_DIR)/one_net.spef
 
 .PHONY: bad-half-period bad-one-net
 bad-half-period:
-	$(call session,$(BAD_DIR)/half_period,slow,$(BAD_DIR)/half_period.sdc,$(TILE_RESULTS)/6_final.spef)
+	$(call session,$(BAD_DIR)/half_period,slow,$(BAD_DIR)/half_period.sdc,$(TILE_FINAL).spef)
 	@touch $(BAD_DIR)/half_period/session.done
 
 bad-one-net:

@@ -9,11 +9,18 @@ LEVELS = ["nms_tile", "ponderosa_nms"]
 STAGES = ["2_1_floorplan", "2_2_pdn", "2_3_scan_swap", "3_1_global_place", "3_2_scan_stitch",
           "3_3_place", "4_1_cts", "5_1_global_route", "5_2_route", "6_final"]
 CORNERS = ["slow", "typical", "fast"]
+ECO_LEVEL = "ponderosa_nms"
+ECO_STAGE = "7_eco"
 
 
 def level_files(level, scope):
-    """The files of a level that a goal builds: route (make test), gds (make signoff) or views."""
+    """The files of a level that a goal builds: route (make test), gds (make signoff), views, or
+    in the ECO's build folder the patched RTL's synthesis and the ECO's layout (eco)."""
     results = f"{level}/results"
+    if scope == "eco":
+        if level != ECO_LEVEL:
+            return []
+        return [f"{results}/1_synth.v"] + [f"{results}/{ECO_STAGE}.{kind}" for kind in ("def", "v", "spef", "gds")]
     names = [f"{results}/1_synth.v"]
     names += [f"{results}/{stage}.def" for stage in STAGES]
     names += [f"{results}/6_final.v", f"{results}/6_final.spef"]
@@ -71,8 +78,8 @@ def main():
     parser.add_argument("--write", type=pathlib.Path, help="write the hashes to this file")
     parser.add_argument("--check", type=pathlib.Path, help="compare with the hashes in this file")
     parser.add_argument("--source", default="", help="the run that the written hashes come from")
-    parser.add_argument("--scope", choices=["route", "gds", "views"], default="views",
-                        help="the files of make test (route), make signoff (gds) or make views")
+    parser.add_argument("--scope", choices=["route", "gds", "views", "eco"], default="views",
+                        help="the files of make test (route), make signoff (gds), make views or the ECO (eco)")
     args = parser.parse_args()
 
     found, missing = measure(args.build, args.scope)
@@ -89,6 +96,9 @@ def main():
     if not args.check:
         parser.error("give --write or --check")
 
+    if not args.check.is_file():
+        print(f"LAYOUT HASHES FAIL: {args.check} is missing")
+        return 1
     listed = read_list(args.check)
     scope = {name for level in LEVELS for name in level_files(level, args.scope)}
     listed = {name: value for name, value in listed.items() if name in scope}

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Spare cells of a level: count, contents, kept in place, reach.
+"""Spare cells of a level: count, contents, kept in place, used, reach.
 
 Reads the DEF of the spare stage and the final DEF. A cluster is the group
 of cells named spare_K_ROLE; it is complete when it holds every role of the
 cluster list with its cell in an allowed flavour. Every spare of the spare
 stage must stand in the final DEF with the same master, place and
-orientation, fixed. The reach is the largest distance, along x plus y, from
-the centre of any standard-cell site of the final DEF's rows to the nearest
-complete cluster's bounding box.
+orientation, fixed. A spare cell is used when an input that the spare stage
+put on its cluster's tie net (spare_K_lo, spare_K_hi) is on another net, or
+when its output reaches any load but a scan input, a scan output port or
+the tied inputs of its own cluster, through buffers and inverters. The
+reach is the largest distance, along x plus y, from the centre of any
+standard-cell site of the final DEF's rows to the nearest complete cluster's
+bounding box, of the clusters that no cell of has been used.
 """
 import argparse
 import re
@@ -18,63 +22,172 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|LOCKED|FIR
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+)")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_PORT = re.compile(r"^scan_out(\[\d+\])?$")
+BLOCK_SCAN_PIN = re.compile(r"^scan_in\[\d+\]$")
 
 
 class Unreadable(Exception):
     pass
 
 
-def read_def(path):
-    path = Path(path)
-    if not path.is_file():
-        raise Unreadable(f"{path} is missing")
-    units = None
-    rows = []
-    spares = {}
-    in_components = False
-    for line in path.read_text().splitlines():
-        if units is None:
-            match = UNITS.match(line)
+class Layout:
+    """The rows, spare cells, masters and connections of a DEF."""
+
+    def __init__(self, path):
+        path = Path(path)
+        if not path.is_file():
+            raise Unreadable(f"{path} is missing")
+        self.units = None
+        self.rows = []
+        self.spares = {}
+        self.masters = {}
+        self.nets = {}
+        self.net_of = {}
+        section = None
+        net = None
+        connecting = False
+        for line in path.read_text().splitlines():
+            if self.units is None:
+                match = UNITS.match(line)
+                if match:
+                    self.units = int(match.group(1))
+            match = ROW.match(line)
             if match:
-                units = int(match.group(1))
-        match = ROW.match(line)
-        if match:
-            rows.append(tuple(int(value) for value in match.groups()))
-            continue
-        if line.startswith("COMPONENTS"):
-            in_components = True
-            continue
-        if line.startswith("END COMPONENTS"):
-            in_components = False
-            continue
-        if in_components and line.lstrip().startswith("- spare_"):
-            match = COMPONENT.match(line)
-            if not match:
-                raise Unreadable(f"{path}: unparsed spare line '{line.strip()}'")
-            name, master, status, x, y, orient = match.groups()
-            if SPARE.match(name):
-                spares[name] = (master, status, int(x), int(y), orient)
-    if units is None:
-        raise Unreadable(f"{path} has no units")
-    if not rows:
-        raise Unreadable(f"{path} has no rows")
-    return units, rows, spares
+                self.rows.append(tuple(int(value) for value in match.groups()))
+                continue
+            if line.startswith(("COMPONENTS", "NETS")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            text = line.strip()
+            if section == "COMPONENTS" and text.startswith("- "):
+                words = text.split()
+                self.masters[words[1]] = words[2]
+                if words[1].startswith("spare_"):
+                    match = COMPONENT.match(line)
+                    if not match:
+                        raise Unreadable(f"{path}: unparsed spare line '{text}'")
+                    name, master, status, x, y, orient = match.groups()
+                    if SPARE.match(name):
+                        self.spares[name] = (master, status, int(x), int(y), orient)
+            elif section == "NETS":
+                # A net's pins come before its first option; its wires can
+                # take many lines after them.
+                if text.startswith("- "):
+                    net = text.split()[1]
+                    text = text[2 + len(net):]
+                    connecting = True
+                    self.nets[net] = []
+                if connecting and net is not None:
+                    head, plus, _ = text.partition(" + ")
+                    if text.startswith("+ "):
+                        head, plus = "", "+"
+                    for instance, pin in CONNECTION.findall(head):
+                        self.nets[net].append((instance, pin))
+                        if instance != "PIN":
+                            self.net_of[(instance, pin)] = net
+                    if plus or head.rstrip().endswith(";"):
+                        connecting = False
+                if text.endswith(";"):
+                    net = None
+                    connecting = False
+        if self.units is None:
+            raise Unreadable(f"{path} has no units")
+        if not self.rows:
+            raise Unreadable(f"{path} has no rows")
+        if not self.nets:
+            raise Unreadable(f"{path} has no nets")
 
 
-def read_sizes(lefs):
+def read_lefs(lefs):
+    """Each cell's size and output pins."""
     sizes = {}
+    outputs = {}
     for lef in lefs:
         macro = None
+        pin = None
         for line in Path(lef).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
+                outputs[macro] = set()
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
                 macro = None
+                pin = None
     if not sizes:
         raise Unreadable("no cell sizes in the LEF files")
-    return sizes
+    return sizes, outputs
+
+
+def loads(layout, outputs, net, allowed):
+    """The loads that a net reaches through repeaters, less the allowed ones
+    and those of a scan chain."""
+    found = []
+    seen = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in layout.nets.get(current, []):
+            if (instance, pin) in allowed:
+                continue
+            if instance == "PIN":
+                if not SCAN_PORT.match(pin):
+                    found.append(f"port {pin}")
+                continue
+            master = layout.masters.get(instance, "")
+            if pin in outputs.get(master, ()):
+                continue
+            if SCAN_FLOP.match(master) and pin == "SI":
+                continue
+            if BLOCK_SCAN_PIN.match(pin) and master not in outputs:
+                continue
+            if REPEATER.match(master) and not SPARE.match(instance):
+                pending.extend(layout.net_of[(instance, out)] for out in outputs.get(master, ())
+                               if (instance, out) in layout.net_of)
+                continue
+            found.append(f"{instance}/{pin}")
+    return found
+
+
+def used_cells(stage, final, outputs):
+    """The spare cells of the final layout that are used, each with why."""
+    tied = {}
+    for (instance, pin), net in stage.net_of.items():
+        match = SPARE.match(instance)
+        if match and net in (f"spare_{match.group(1)}_lo", f"spare_{match.group(1)}_hi"):
+            tied[(instance, pin)] = net
+    cluster_ties = {}
+    for (instance, pin) in tied:
+        cluster_ties.setdefault(SPARE.match(instance).group(1), set()).add((instance, pin))
+    used = {}
+    for name, (master, *_rest) in sorted(final.spares.items()):
+        number = SPARE.match(name).group(1)
+        reasons = [f"{pin} off {net}" for (instance, pin), net in sorted(tied.items())
+                   if instance == name and final.net_of.get((name, pin)) != net]
+        for pin in sorted(outputs.get(master, ())):
+            net = final.net_of.get((name, pin))
+            if net is not None:
+                reached = loads(final, outputs, net, cluster_ties.get(number, set()))
+                if reached:
+                    reasons.append(f"{pin} drives {reached[0]}"
+                                   + (f" and {len(reached) - 1} more" if len(reached) > 1 else ""))
+        if reasons:
+            used[name] = reasons
+    return used
 
 
 def clusters_of(spares, roles, flavours, sizes, units):
@@ -145,6 +258,7 @@ def main():
     parser.add_argument("--cluster", required=True, help="the cluster list, ROLE:CELL:ROW:TIE words")
     parser.add_argument("--flavours", default="L R", help="allowed flavours")
     parser.add_argument("--reach", type=float, required=True, help="largest reach in um")
+    parser.add_argument("--reach-reported", action="store_true", help="report the reach without judging it")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF files")
     parser.add_argument("--site-height", type=int, default=270, help="site height in database units")
     args = parser.parse_args()
@@ -161,10 +275,11 @@ def main():
         if not roles:
             raise Unreadable("the cluster list is empty")
         flavours = set(args.flavours.split())
-        sizes = read_sizes(args.lef)
-        units, _rows, stage = read_def(args.stage)
-        final_units, rows, final = read_def(args.final)
-        if units != final_units:
+        sizes, outputs = read_lefs(args.lef)
+        stage_layout = Layout(args.stage)
+        final_layout = Layout(args.final)
+        units, stage, final = stage_layout.units, stage_layout.spares, final_layout.spares
+        if units != final_layout.units:
             raise Unreadable("the two DEFs have different units")
         if not stage:
             raise Unreadable(f"{args.stage} holds no spare cell")
@@ -192,16 +307,37 @@ def main():
                      f"master, place and orientation, fixed: {'PASS' if not moved else 'FAIL'}")
         lines.extend(f"{design} spare moved: {item}" for item in moved[:20])
 
+        # USED AND LEFT
+        used = used_cells(stage_layout, final_layout, outputs)
         finals = clusters_of(final, roles, flavours, sizes, units)
-        boxes = [c[2] for c in finals.values() if not c[1]]
-        if not boxes:
-            lines.append(f"{design} spare reach: no complete cluster in the final layout: FAIL")
+        used_clusters = {}
+        for name in used:
+            number, role = SPARE.match(name).groups()
+            used_clusters.setdefault(int(number), []).append(role)
+        if used:
+            lines.append(f"{design} spares used: {len(used)} cells in {len(used_clusters)} clusters")
         else:
-            distance, x, y = reach(rows, boxes, args.site_height)
+            lines.append(f"{design} spares used: none")
+        for number, roles_used in sorted(used_clusters.items()):
+            left = sorted(role for role in finals[number][0] if role not in roles_used)
+            lines.append(f"{design} spare cluster {number} used: "
+                         + ", ".join(f"{role} ({'; '.join(used[f'spare_{number}_{role}'])})" for role in sorted(roles_used))
+                         + f"; left: {', '.join(left) or 'none'}")
+        complete = {n: c for n, c in finals.items() if not c[1] and n not in used_clusters}
+        lines.append(f"{design} spares left: {len(final) - len(used)} of {len(final)} cells, "
+                     f"{len(complete)} complete clusters unused")
+
+        # REACH
+        boxes = [c[2] for c in complete.values()]
+        if not boxes:
+            lines.append(f"{design} spare reach: no complete cluster in the final layout: "
+                         f"{'reported' if args.reach_reported else 'FAIL'}")
+        else:
+            distance, x, y = reach(final_layout.rows, boxes, args.site_height)
             distance /= units
+            judged = "reported" if args.reach_reported else ("PASS" if distance <= args.reach else "FAIL")
             lines.append(f"{design} spare reach: {distance:.2f} um at the site at ({x / units:.3f}, {y / units:.3f}) um "
-                         f"from {len(boxes)} complete clusters, limit {args.reach:g} um: "
-                         f"{'PASS' if distance <= args.reach else 'FAIL'}")
+                         f"from {len(boxes)} complete clusters, limit {args.reach:g} um: {judged}")
     except (Unreadable, ValueError, KeyError) as error:
         lines.append(f"{design} spares unreadable: FAIL, {error}")
     failed = any(line.endswith(": FAIL") or ": FAIL," in line for line in lines)

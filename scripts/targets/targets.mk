@@ -7,6 +7,10 @@ ifneq ($(LEVEL),)
 include flow/$(LEVEL)/config.mk
 endif
 
+# TOP_LAST and TILE_LAST pick the layouts that are measured
+# (scripts/check_inputs.mk).
+include scripts/check_inputs.mk
+
 # The results may come from a copy, while the flow rewrites its own.
 RESULTS_ROOT = $(BUILD)
 CHECK_DIR = $(BUILD)/checks/targets
@@ -14,6 +18,7 @@ LEVELS = tile top
 VERDICT_DIR = $(CHECK_DIR)
 LEVEL_DIR = $(CHECK_DIR)/$(DESIGN_NAME)
 RESULTS_DIR = $(RESULTS_ROOT)/$(DESIGN_NAME)/results
+FINAL = $(RESULTS_DIR)/$(call level_last,$(LEVEL))
 TIMING_CORNERS = slow typical fast
 
 .PHONY: targets level bad station-bad row-bad spares-bad
@@ -23,14 +28,14 @@ TIMING_CORNERS = slow typical fast
 # measures the channels and the outline on the final DEF.
 FINAL_UTILIZATION_MAX = 80
 
-$(LEVEL_DIR)/utilization.txt: $(RESULTS_DIR)/6_final.def scripts/targets/utilization.tcl
+$(LEVEL_DIR)/utilization.txt: $(FINAL).def scripts/targets/utilization.tcl
 	@mkdir -p $(@D)
 	CHECK_DEF=$< $(OPENROAD) scripts/targets/utilization.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	grep "^utilization" $@.log > $@
 
 # The layout check's own verdict goes into the summary, so its exit status
 # is kept with its output.
-$(LEVEL_DIR)/layout.txt: $(RESULTS_DIR)/6_final.def $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
+$(LEVEL_DIR)/layout.txt: $(FINAL).def $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
 	@mkdir -p $(@D)
 	CHECK_DEF=$< $(OPENROAD) $(LAYOUT_CHECK) > $@.log 2>&1; echo "exit $$?" >> $@.log
 	grep "^check\|^exit\|^Error\|^\[ERROR" $@.log > $@
@@ -44,9 +49,10 @@ TARGET_AREA_MAX ?= $(DIE_AREA_MAX)
 # their netlists, with the macros' views and never the tile's.
 BLOCK = $(filter-out $(DESIGN_NAME),$(TILE_NAME))
 BLOCK_RESULTS = $(RESULTS_ROOT)/$(BLOCK)/results
+BLOCK_FINAL = $(BLOCK_RESULTS)/$(TILE_LAST)
 MACRO_LIBS = $(foreach macro,$(GEOM_MACRO) $(SCORE_MACRO),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-NETLISTS = $(if $(BLOCK),$(BLOCK_RESULTS)/6_final.v) $(RESULTS_DIR)/6_final.v
-SPEFS = $(if $(BLOCK),$(BLOCK_RESULTS)/6_final.spef) $(RESULTS_DIR)/6_final.spef
+NETLISTS = $(if $(BLOCK),$(BLOCK_FINAL).v) $(FINAL).v
+SPEFS = $(if $(BLOCK),$(BLOCK_FINAL).spef) $(FINAL).spef
 SCRIPTS = scripts/targets/clock_tree.tcl scripts/flat_timing/read_design.tcl flow/common/libraries.tcl
 
 $(LEVEL_DIR)/%/session.done: $(NETLISTS) $(SPEFS) $(SDC_FILE) $(SCRIPTS)
@@ -55,8 +61,8 @@ $(LEVEL_DIR)/%/session.done: $(NETLISTS) $(SPEFS) $(SDC_FILE) $(SCRIPTS)
 	@stat -c "%n %Y" $(NETLISTS) $(SPEFS) > $(@D)/inputs.txt
 	@start=$$(date +%s); \
 	CORNERS=$* SLOW_EXTRA_LIBS="$(MACRO_LIBS)" TYPICAL_EXTRA_LIBS="$(MACRO_LIBS)" FAST_EXTRA_LIBS="$(MACRO_LIBS)" \
-	TIMING_NETLISTS="$(NETLISTS)" TIMING_TOP=$(DESIGN_NAME) TIMING_SPEF=$(RESULTS_DIR)/6_final.spef \
-	TIMING_BLOCK=$(BLOCK) TIMING_BLOCK_SPEF=$(if $(BLOCK),$(BLOCK_RESULTS)/6_final.spef) TIMING_DIR=$(@D) \
+	TIMING_NETLISTS="$(NETLISTS)" TIMING_TOP=$(DESIGN_NAME) TIMING_SPEF=$(FINAL).spef \
+	TIMING_BLOCK=$(BLOCK) TIMING_BLOCK_SPEF=$(if $(BLOCK),$(BLOCK_FINAL).spef) TIMING_DIR=$(@D) \
 	$(STA) scripts/targets/clock_tree.tcl > $(@D)/session.log 2>&1; status=$$?; \
 	echo "targets $(DESIGN_NAME) clock tree $*: session exit $$status ($$(( $$(date +%s) - start )) s)"; \
 	test $$status -eq 0 || (grep -m 5 "^Error" $(@D)/session.log; exit 1)
@@ -75,15 +81,20 @@ endif
 
 # SPARE CELLS
 # A base with spares: the clusters of the spare stage against the final
-# layout (count, contents, place, reach), and the clocks of the level's own
-# spare flops from the slow corner's session.
+# layout (count, contents, place, the cells used and left, reach), and the
+# clocks of the level's own spare flops from the slow corner's session. The
+# reach is the base's target, so a later last database, which may use
+# spares, has it reported and not judged. The spare stage is the base's.
 ifeq ($(SPARES),yes)
 SPARE_LEFS = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_STAGE = $(if $(filter $(BUILD),$(BASE_BUILD)),$(RESULTS_DIR),$(BASE_BUILD)/$(DESIGN_NAME)/results)/3_2_spares.def
+REACH_REPORTED = $(filter-out $(BASE_LAST),$(call level_last,$(LEVEL)))
 spare_check = python3 scripts/targets/spares.py --design $(DESIGN_NAME) --stage $(1) --final $(2) \
-  --cluster "$(SPARE_CLUSTER)" --flavours "L R" --reach $(SPARE_REACH) $(foreach lef,$(SPARE_LEFS),--lef $(lef))
-$(LEVEL_DIR)/spares.txt: $(RESULTS_DIR)/3_2_spares.def $(RESULTS_DIR)/6_final.def scripts/targets/spares.py
+  --cluster "$(SPARE_CLUSTER)" --flavours "L R" --reach $(SPARE_REACH)$(if $(REACH_REPORTED), --reach-reported) \
+  $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+$(LEVEL_DIR)/spares.txt: $(SPARE_STAGE) $(FINAL).def scripts/targets/spares.py
 	@mkdir -p $(@D)
-	$(call spare_check,$(RESULTS_DIR)/3_2_spares.def,$(RESULTS_DIR)/6_final.def) > $@.new || true
+	$(call spare_check,$(SPARE_STAGE),$(FINAL).def) > $@.new || true
 	mv $@.new $@
 SPARE_FIGURES = $(LEVEL_DIR)/spares.txt
 SPARE_ARGS = --spares $(LEVEL_DIR)/spares.txt --spare-clocks $(LEVEL_DIR)/slow/spares.txt \
@@ -95,7 +106,7 @@ endif
 level: $(LEVEL_DIR)/$(LAYOUT_FIGURES).txt $(foreach corner,$(TIMING_CORNERS),$(LEVEL_DIR)/$(corner)/session.done) $(SPARE_FIGURES)
 	@mkdir -p $(VERDICT_DIR)
 	python3 scripts/targets/summary.py --design $(DESIGN_NAME) --out $(VERDICT_DIR)/$(LEVEL).txt \
-	--netlist $(RESULTS_DIR)/6_final.v --slvt-limit $(SLVT_LIMIT) --slew-max $(CTS_MAX_SLEW) $(SPARE_ARGS) \
+	--netlist $(FINAL).v --slvt-limit $(SLVT_LIMIT) --slew-max $(CTS_MAX_SLEW) $(SPARE_ARGS) \
 	$(foreach corner,$(TIMING_CORNERS),--clock $(corner)=$(LEVEL_DIR)/$(corner)) \
 	$(if $(filter top,$(LEVEL)),--layout $(LEVEL_DIR)/layout.txt --channel-max $(TILE_CHANNEL_MAX) --ratio $(DIE_RATIO) \
 	$(if $(TARGET_AREA_MAX),--area-max $(TARGET_AREA_MAX)), \
@@ -140,7 +151,7 @@ bad:
 # The top's layout check on a copy of its final DEF with one logic cell
 # moved into the clock station, where only the clock pins' buffers, the
 # north pins' buffers and their nets' repair buffers may stand.
-station-bad: $(RESULTS_DIR)/6_final.def scripts/targets/station_bad.py $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
+station-bad: $(FINAL).def scripts/targets/station_bad.py $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
 	@mkdir -p $(CHECK_DIR)/bad
 	python3 scripts/targets/station_bad.py $< $(CHECK_DIR)/bad/station.def
 	@CHECK_DEF=$(CHECK_DIR)/bad/station.def $(OPENROAD) $(LAYOUT_CHECK) > $(CHECK_DIR)/bad/station.log 2>&1; \
@@ -153,7 +164,7 @@ station-bad: $(RESULTS_DIR)/6_final.def scripts/targets/station_bad.py $(LAYOUT_
 # The row floorplan's layout check on a copy of its top DEF with bank 0's
 # geometry macro moved one column east, over tile 1. ROW_BAD_DEF may name the
 # placed DEF before the routed one exists.
-ROW_BAD_DEF = $(RESULTS_DIR)/6_final.def
+ROW_BAD_DEF = $(FINAL).def
 row-bad: $(ROW_BAD_DEF) scripts/targets/row_bad.py $(LAYOUT_CHECK) scripts/layout/top_checks.tcl
 	@test "$(FLOORPLAN)" = row || { echo "layout check bad input, a bank over the wrong tile: FAIL, FLOORPLAN is $(FLOORPLAN), not row"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/bad
@@ -166,16 +177,17 @@ row-bad: $(ROW_BAD_DEF) scripts/targets/row_bad.py $(LAYOUT_CHECK) scripts/layou
 	fi
 
 # The spare check on a copy of the final DEF without cluster 0, where the
-# kept cells and the reach must fail.
-spares-bad: $(RESULTS_DIR)/3_2_spares.def $(RESULTS_DIR)/6_final.def scripts/targets/spares.py
+# kept cells must fail, and the reach too where it is judged.
+REACH_BAD = && grep -q "spare reach: .*: FAIL" $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt
+spares-bad: $(SPARE_STAGE) $(FINAL).def scripts/targets/spares.py
 	@test "$(SPARES)" = yes || { echo "spare check bad input: FAIL, SPARES is $(SPARES), not yes"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/bad
-	grep -v '^ *- spare_0_' $(RESULTS_DIR)/6_final.def > $(CHECK_DIR)/bad/$(DESIGN_NAME)_no_cluster.def
-	@$(call spare_check,$(RESULTS_DIR)/3_2_spares.def,$(CHECK_DIR)/bad/$(DESIGN_NAME)_no_cluster.def) \
+	grep -v '^ *- spare_0_' $(FINAL).def > $(CHECK_DIR)/bad/$(DESIGN_NAME)_no_cluster.def
+	@$(call spare_check,$(SPARE_STAGE),$(CHECK_DIR)/bad/$(DESIGN_NAME)_no_cluster.def) \
 	  > $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt; status=$$?; cat $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt; \
 	if [ $$status -ne 0 ] && grep -q "spares kept: .*: FAIL" $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt \
-	  && grep -q "spare reach: .*: FAIL" $(CHECK_DIR)/bad/$(DESIGN_NAME)_spares.txt; then \
-	  echo "spare check bad input, $(DESIGN_NAME) without cluster 0: PASS, the kept cells and the reach fail"; \
+	  $(if $(REACH_REPORTED),,$(REACH_BAD)); then \
+	  echo "spare check bad input, $(DESIGN_NAME) without cluster 0: PASS, the kept cells $(if $(REACH_REPORTED),fail and the reach is reported,and the reach fail)"; \
 	else \
-	  echo "spare check bad input, $(DESIGN_NAME) without cluster 0: FAIL, the check did not fail both (exit $$status)"; exit 1; \
+	  echo "spare check bad input, $(DESIGN_NAME) without cluster 0: FAIL, the check did not fail $(if $(REACH_REPORTED),the kept cells,both) (exit $$status)"; exit 1; \
 	fi

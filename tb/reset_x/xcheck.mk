@@ -4,11 +4,16 @@ export THREADS
 include tools/sim.mk
 include flow/common/config.mk
 
+# SOURCES picks the RTL that the bench runs on (scripts/check_inputs.mk).
+include scripts/check_inputs.mk
+
 CHECK_DIR = $(BUILD)/checks/xcheck
 BENCH = tb/reset_x/nms_reset_x_tb.sv
 BENCH_TOP = nms_reset_x_tb
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_LIMIT_S = 600
+RTL_LIST = $(call source_list,rtl/files.f)
+APB_SOURCE = $(call sources,rtl/top/nms_apb.sv)
 
 # Runs the bench on the RTL file list $(1) with its log in $(2). The bench's
 # own summary line decides, beside the exit status.
@@ -24,18 +29,18 @@ test $$result = PASS
 endef
 
 .PHONY: xcheck bad
-xcheck:
-	$(call xcheck_run,rtl/files.f,$(CHECK_DIR)/xcheck.log)
+xcheck: $(RTL_LIST)
+	$(call xcheck_run,$(RTL_LIST),$(CHECK_DIR)/xcheck.log)
 
 # BAD INPUT
 # A copy of the RTL whose APB threshold register misses its reset must fail.
-$(CHECK_DIR)/bad/nms_apb.sv: rtl/top/nms_apb.sv scripts/equiv/edit_once.py
+$(CHECK_DIR)/bad/nms_apb.sv: $(APB_SOURCE) scripts/equiv/edit_once.py
 	@mkdir -p $(@D)
 	python3 scripts/equiv/edit_once.py --pattern '^\s*thresh <= THRESH_RESET;\n' --replace '' $< $@
 
-$(CHECK_DIR)/bad/files.f: rtl/files.f $(CHECK_DIR)/bad/nms_apb.sv
-	sed 's|^rtl/top/nms_apb.sv$$|$(CHECK_DIR)/bad/nms_apb.sv|' $< > $@
-	@grep -q "^$(CHECK_DIR)/bad/nms_apb.sv$$" $@ || (echo "xcheck bad input: FAIL, nms_apb.sv is not in rtl/files.f"; exit 1)
+$(CHECK_DIR)/bad/files.f: $(RTL_LIST) $(CHECK_DIR)/bad/nms_apb.sv
+	sed 's|^$(APB_SOURCE)$$|$(CHECK_DIR)/bad/nms_apb.sv|' $< > $@
+	@grep -q "^$(CHECK_DIR)/bad/nms_apb.sv$$" $@ || (echo "xcheck bad input: FAIL, nms_apb.sv is not in $(RTL_LIST)"; exit 1)
 
 bad: $(CHECK_DIR)/bad/files.f
 	@if $(MAKE) --no-print-directory -f tb/reset_x/xcheck.mk bad-run; then \

@@ -6,9 +6,14 @@ include tools/sim.mk
 include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
+# TOP_LAST and TILE_LAST pick the layout that the shift runs through
+# (scripts/check_inputs.mk).
+include scripts/check_inputs.mk
+
 RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
 CHECK_DIR = $(BUILD)/checks/scan/$(DESIGN_NAME)
-LAYOUT = $(RESULTS_DIR)/3_3_place.def
+LAYOUT_STAGE = $(call placed_or_last,$(call level_last,$(LEVEL)))
+LAYOUT = $(RESULTS_DIR)/$(LAYOUT_STAGE).def
 BENCH = tb/scan/$(DESIGN_NAME)_scan_tb.sv
 BENCH_TOP = $(DESIGN_NAME)_scan_tb
 SIM_LIMIT_S = 900
@@ -102,23 +107,23 @@ gate-run:
 	$(call scan_run,$(CHECK_DIR)/gate, with the gate's test enable tied low)
 
 # SPARE FLOP OFF ITS CHAIN
-# A base with spares: a copy of the placed layout with spare cluster 0's flop
+# A base with spares: a copy of the layout with spare cluster 0's flop
 # taken off its chain, which the level's layout check and the chain trace of
 # the scan simulation must both fail as a scan flop on no chain.
 SPARE_DIR = $(CHECK_DIR)/spare
-$(SPARE_DIR)/3_3_place.def: $(LAYOUT) tb/scan/spare_off_chain.tcl
+$(SPARE_DIR)/$(LAYOUT_STAGE).def: $(LAYOUT) tb/scan/spare_off_chain.tcl
 	@mkdir -p $(@D)
 	CHECK_DEF=$< BAD_DEF=$@ $(OPENROAD) tb/scan/spare_off_chain.tcl > $(@D)/off_chain.log 2>&1 \
 	|| (tail -20 $(@D)/off_chain.log; exit 1)
 	@grep "^spare_off_chain" $(@D)/off_chain.log
 
-$(SPARE_DIR)/netlist.v: $(SPARE_DIR)/3_3_place.def scripts/equiv/write_netlist.tcl
+$(SPARE_DIR)/netlist.v: $(SPARE_DIR)/$(LAYOUT_STAGE).def scripts/equiv/write_netlist.tcl
 	NETLIST_DEF=$< NETLIST_FILE=$@ $(OPENROAD) scripts/equiv/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	|| (tail -20 $(@D)/netlist.log; exit 1)
 
-spare-bad: $(SPARE_DIR)/3_3_place.def $(SPARE_DIR)/netlist.v blocks
+spare-bad: $(SPARE_DIR)/$(LAYOUT_STAGE).def $(SPARE_DIR)/netlist.v blocks
 	@test "$(SPARES)" = yes || { echo "scan bad input, a spare flop off its chain: FAIL, SPARES is $(SPARES), not yes"; exit 1; }
-	@CHECK_DEF=$(SPARE_DIR)/3_3_place.def $(OPENROAD) $(LAYOUT_CHECK) > $(SPARE_DIR)/layout_check.log 2>&1; status=$$?; \
+	@CHECK_DEF=$(SPARE_DIR)/$(LAYOUT_STAGE).def $(OPENROAD) $(LAYOUT_CHECK) > $(SPARE_DIR)/layout_check.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep "scan flops are on no chain" $(SPARE_DIR)/layout_check.log; then \
 	  echo "layout check $(DESIGN_NAME) bad input, a spare flop off its chain: PASS, the check fails it"; \
 	else \
