@@ -4,11 +4,11 @@ export THREADS
 include tools/sim.mk
 include flow/common/config.mk
 
-# SOURCES picks the RTL that the bench runs on (scripts/check_inputs.mk).
+# SOURCES picks the RTL and bench that run (scripts/check_inputs.mk).
 include scripts/check_inputs.mk
 
 CHECK_DIR = $(BUILD)/checks/xcheck
-BENCH = tb/reset_x/nms_reset_x_tb.sv
+BENCH = $(call sources,tb/reset_x/nms_reset_x_tb.sv)
 BENCH_TOP = nms_reset_x_tb
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_LIMIT_S = 600
@@ -29,7 +29,7 @@ test $$result = PASS
 endef
 
 .PHONY: xcheck bad
-xcheck: $(RTL_LIST)
+xcheck: $(RTL_LIST) $(BENCH)
 	$(call xcheck_run,$(RTL_LIST),$(CHECK_DIR)/xcheck.log)
 
 # BAD INPUT
@@ -42,7 +42,7 @@ $(CHECK_DIR)/bad/files.f: $(RTL_LIST) $(CHECK_DIR)/bad/nms_apb.sv
 	sed 's|^$(APB_SOURCE)$$|$(CHECK_DIR)/bad/nms_apb.sv|' $< > $@
 	@grep -q "^$(CHECK_DIR)/bad/nms_apb.sv$$" $@ || (echo "xcheck bad input: FAIL, nms_apb.sv is not in $(RTL_LIST)"; exit 1)
 
-bad: $(CHECK_DIR)/bad/files.f
+bad: $(CHECK_DIR)/bad/files.f $(BENCH)
 	@if $(MAKE) --no-print-directory -f tb/reset_x/xcheck.mk bad-run; then \
 	  echo "xcheck bad input: FAIL, the check passed an RTL with a reset removed"; exit 1; \
 	else \
