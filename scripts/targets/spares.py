@@ -170,21 +170,24 @@ def used_cells(stage, final, outputs):
         match = SPARE.match(instance)
         if match and net in (f"spare_{match.group(1)}_lo", f"spare_{match.group(1)}_hi"):
             tied[(instance, pin)] = net
-    cluster_ties = {}
-    for (instance, pin) in tied:
-        cluster_ties.setdefault(SPARE.match(instance).group(1), set()).add((instance, pin))
     used = {}
     for name, (master, *_rest) in sorted(final.spares.items()):
-        number = SPARE.match(name).group(1)
-        reasons = [f"{pin} off {net}" for (instance, pin), net in sorted(tied.items())
-                   if instance == name and final.net_of.get((name, pin)) != net]
+        reasons = []
+        moved = {}
+        for (instance, pin), net in sorted(tied.items()):
+            if instance == name and final.net_of.get((name, pin)) != net:
+                moved.setdefault(net, []).append(pin)
+        reasons.extend(f"{', '.join(pins)} off {net}" for net, pins in moved.items())
         for pin in sorted(outputs.get(master, ())):
             net = final.net_of.get((name, pin))
-            if net is not None:
-                reached = loads(final, outputs, net, cluster_ties.get(number, set()))
-                if reached:
-                    reasons.append(f"{pin} drives {reached[0]}"
-                                   + (f" and {len(reached) - 1} more" if len(reached) > 1 else ""))
+            if net is None:
+                continue
+            # A tie cell's own inputs on its net are no use of it.
+            allowed = {key for key, tie in tied.items() if tie == net}
+            reached = loads(final, outputs, net, allowed)
+            if reached:
+                reasons.append(f"{pin} drives {reached[0]}"
+                               + (f" and {len(reached) - 1} more" if len(reached) > 1 else ""))
         if reasons:
             used[name] = reasons
     return used
@@ -315,7 +318,8 @@ def main():
             number, role = SPARE.match(name).groups()
             used_clusters.setdefault(int(number), []).append(role)
         if used:
-            lines.append(f"{design} spares used: {len(used)} cells in {len(used_clusters)} clusters")
+            lines.append(f"{design} spares used: {len(used)} cells in {len(used_clusters)} "
+                         f"cluster{'s' if len(used_clusters) > 1 else ''}")
         else:
             lines.append(f"{design} spares used: none")
         for number, roles_used in sorted(used_clusters.items()):
