@@ -279,7 +279,8 @@ ECO_OWN_CHECKS = eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing e
 eco-own-checks: $(ECO_OWN_CHECKS)
 
 # Each of the ECO's checks once on a bad input, where it must fail: among
-# them the ECO's netlist with spare cluster 11's flop's D back on its tie.
+# them the ECO's netlist with an input of the spare gate that drives
+# apb_prdata[8] back on its tie.
 ECO_CHECKS_BAD_LAYOUT = $(if $(filter row,$(FLOORPLAN)),row-bad,station-bad)
 eco-checks-bad: eco-synth eco-gds tile-place tile-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) tie-bad
