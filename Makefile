@@ -5,6 +5,10 @@ include tools/tools.mk
 include flow/common/config.mk
 include eco/eco.mk
 
+# Release 1.3's ECO is made on the default base alone, and make signoff, CI
+# and the bad inputs take it in only there.
+ECO_ON_BASE = $(filter $(DEFAULT_BASE),$(BASE))
+
 TILE = nms_tile
 TOP = ponderosa_nms
 
@@ -176,11 +180,12 @@ checks-bad: tile-place top-synth tile-route top-route
 	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt
 	! python3 flow/top/check_gds.py --gds $(BUILD)/nms_tile/results/6_final.gds \
 	  --def $(BUILD)/ponderosa_nms/results/6_final.def --block nms_tile=$(BUILD)/nms_tile/results/6_final.gds
+	$(if $(ECO_ON_BASE),$(MAKE) --no-print-directory eco-checks-bad eco-views-bad)
 
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
 # the end. The design checks and each level's checks run beside the flow.
-test: check-design place check-early equiv xcheck route check-routed check-layout-route
+test: check-design place check-early equiv xcheck route check-routed check-layout-route $(if $(ECO_ON_BASE),eco-test)
 ci:
 	$(MAKE) --no-print-directory -k -j 3 test
 
@@ -194,6 +199,8 @@ signoff:
 	$(MAKE) --no-print-directory tile-gds
 	$(MAKE) --no-print-directory -j 2 tile-signoff top-gds
 	$(MAKE) --no-print-directory -j 2 top-signoff own-checks
+	$(if $(ECO_ON_BASE),$(MAKE) --no-print-directory eco-gds)
+	$(if $(ECO_ON_BASE),$(MAKE) --no-print-directory -j 2 eco-signoff eco-own-checks)
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
@@ -218,6 +225,22 @@ eco-gds: eco-route tile-gds
 
 eco-abstract: eco-route
 	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" abstract
+
+# SIGN-OFF OF THE ECO
+# The ECO's whole run reads the tile's whole run for its levels check and the
+# base's final top as its frozen start. CI runs its sources, bench and
+# constraints checks.
+ECO_SIGNOFF = $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS)
+.PHONY: eco-signoff eco-check-design eco-test
+eco-signoff: eco-gds
+	$(ECO_SIGNOFF) --record --out $(ECO_SIGNOFF_RUN)
+
+eco-check-design: eco-sources
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BASE)/signoff/$(TOP)_eco.design
+
+# In CI, the ECO stage, the proof that its netlist equals the patched RTL,
+# and the ECO's hash list.
+eco-test: eco-check-design eco-equiv check-eco-layout
 
 # HAND-OFF VIEWS OF THE ECO
 # The ECO's top with the base's tile, gathered in the ECO's build folder.
@@ -275,7 +298,12 @@ eco-layout-hashes: eco-synth eco-gds
 check-eco-layout: eco-synth eco-gds
 	$(ECO_LAYOUT_HASHES) --check $(ECO_HASH_FILE)
 
-ECO_OWN_CHECKS = eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing eco-targets eco-layout-hashes
+# The masks that the ECO changes against the base's GDS.
+.PHONY: eco-masks
+eco-masks: eco-gds
+	$(CHECK_MAKE) scripts/compare/masks.mk masks
+
+ECO_OWN_CHECKS = eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing eco-targets eco-masks eco-layout-hashes
 eco-own-checks: $(ECO_OWN_CHECKS)
 
 # Each of the ECO's checks once on a bad input, where it must fail: among
@@ -295,3 +323,4 @@ eco-checks-bad: eco-synth eco-gds tile-place tile-route
 	@mkdir -p $(ECO_BUILD)/checks
 	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' $(ECO_HASH_FILE) > $(ECO_BUILD)/checks/layout_hashes_bad.txt
 	! $(ECO_LAYOUT_HASHES) --check $(ECO_BUILD)/checks/layout_hashes_bad.txt
+	$(CHECK_MAKE) scripts/compare/masks.mk masks-bad

@@ -29,3 +29,19 @@ ponderosa_nms,setup_slack_ns,0.04648
 ponderosa_nms,synth_cells,11474
 ponderosa_nms,timed_endpoints,18624
 ponderosa_nms,wire_length_um,259531
+ponderosa_nms_eco,bench_full_list_cycles,27042
+ponderosa_nms_eco,bench_round_cycles,106
+ponderosa_nms_eco,cell_area_um2,2737.32
+ponderosa_nms_eco,core_area_um2,13883.8
+ponderosa_nms_eco,die_area_um2,79038.9
+ponderosa_nms_eco,excepted_endpoints,280
+ponderosa_nms_eco,exceptions,14
+ponderosa_nms_eco,hold_slack_ns,0.007826
+ponderosa_nms_eco,max_delays_ns,0.833
+ponderosa_nms_eco,period_ns,0.833
+ponderosa_nms_eco,power_mw,258.394
+ponderosa_nms_eco,round_turnaround_cycles,6
+ponderosa_nms_eco,setup_slack_ns,0.04648
+ponderosa_nms_eco,synth_cells,11467
+ponderosa_nms_eco,timed_endpoints,18626
+ponderosa_nms_eco,wire_length_um,259721
