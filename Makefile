@@ -213,7 +213,7 @@ include flow/handoff.mk
 # ECO stage on the base's routed top (flow/eco.mk, eco/eco.mk).
 ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk LEVEL=top BUILD=$(ECO_BUILD) ABSTRACT_SOURCE=$(ECO_STAGE)
 ECO_VERILOG = $(call eco_files,$(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f))
-.PHONY: eco-synth eco-route eco-gds eco-abstract
+.PHONY: eco-synth eco-route eco-gds eco-abstract eco-picture
 eco-synth: eco-sources tile-abstract
 	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" synth
 
@@ -225,6 +225,9 @@ eco-gds: eco-route tile-gds
 
 eco-abstract: eco-route
 	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" abstract
+
+eco-picture: eco-route
+	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" eco-picture
 
 # SIGN-OFF OF THE ECO
 # The ECO's whole run reads the tile's whole run for its levels check and the

@@ -39,3 +39,15 @@ $(REPORTS_DIR)/$(ECO_STAGE)_power_sources.toml: $(ECO_RESULTS).odb $(call keyed,
 	--pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --net VDD $(BUMP_POWER_OFFSET) --net VSS $(BUMP_GROUND_OFFSET) \
 	> $@.new || (rm -f $@.new; exit 1)
 	mv $@.new $@
+
+# The change alone: the signal nets of the rewired cluster, over the cells
+# around it, for the release record.
+ECO_PICTURE_CELLS = spare_11_*
+ECO_PICTURE_AREA = 144 188 184 200
+.PHONY: eco-picture
+eco-picture: $(REPORTS_DIR)/$(ECO_STAGE)_change.png
+$(REPORTS_DIR)/$(ECO_STAGE)_change.png: $(ECO_RESULTS).odb scripts/compare/eco_picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_RESULTS).def IMAGE_FILE=$(abspath $@) IMAGE_CELLS="$(ECO_PICTURE_CELLS)" \
+	IMAGE_AREA="$(ECO_PICTURE_AREA)" $(OPENROAD) scripts/compare/eco_picture.tcl > $(LOG_DIR)/$(ECO_STAGE)_change_picture.log 2>&1
+	@test -s $@ || (tail -30 $(LOG_DIR)/$(ECO_STAGE)_change_picture.log; echo "no picture written"; exit 1)
