@@ -374,3 +374,96 @@ views-check`` and ``make checks-bad`` in the same build
        the last commit before the switch; ``make checks-bad`` exited 0
        with the new default in the release run, choosing the row layout
        check's bad input and the four spare inputs
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3, a sticky overflow bit in ``STATUS[3]`` and the
+metal revision in ``ID[15:8]`` carried on release 1.2's routed top by
+rewiring spare cells, was reviewed in the same way against the requirements,
+release 1.2's scripts and the sign-off command's notes. "ECO run" is the
+ECO's whole sign-off in the main build (``ponderosa_nms_eco.full``, commit
+``82a2f7b``'s flow); "release run" is ``make signoff`` of release 1.3 at
+``7dfe8ce`` from a clean checkout, with the views of both releases and
+``make checks-bad`` in the same build (``runs/signoff_06_release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The first landing that edits ``rtl/top/nms_apb.sv`` or
+       ``tb/nms_tb.sv`` fails the lock, and release 1.2's own build then
+       synthesizes the changed RTL, so its layouts leave their hashes and
+       the ECO has no base to start from.
+     - serious
+     - ``rtl/`` and ``tb/`` stay as they are. The RTL and bench changes are
+       patches in ``eco/`` that ``make eco-sources`` applies to copies in
+       ``build/eco``, and the ECO has a design description of its own
+       (``designs/ponderosa_nms_eco.json``).
+     - ``signoff lock`` and the release 1.2 layout hashes in ``make test``
+       on every landing of the release
+     - passes: the lock passed in the ECO run and the release run, and the
+       base's layouts in the release run equal release 1.2's hash list
+       (32 of 32 files)
+   * - S2
+     - The own checks read fixed stage names (``1_synth``, ``3_3_place``,
+       ``6_final``), so with the ECO's database under its own name they
+       pass on release 1.2 and judge nothing of 1.3.
+     - serious
+     - Each check reads each level's last database by ``TOP_LAST`` and
+       ``TILE_LAST`` and the sources by ``SOURCES``
+       (``scripts/check_inputs.mk``); ``make eco-own-checks`` runs them on
+       the ECO's top (``7_eco``) and the patched sources. The ECO's netlist
+       is proved equal to the patched RTL, the base's netlists to release
+       1.2's.
+     - the ECO's own checks in the release run, and the ECO's netlist with
+       ``spare_11_nand0``'s input ``A`` back on its tie, which the
+       equivalence must fail (``make eco-checks-bad``)
+     - passes: the ECO's own checks passed in the release run and the
+       bad input was found not equivalent
+   * - S3
+     - With one hash file for two layouts, the ECO's hashes overwrite
+       release 1.2's; under new names the hash script never hashes them;
+       and with no bump list in the ECO's build every top target stops.
+     - serious
+     - Release 1.2's ``runs/layout_hashes.txt`` stays the base's reference;
+       the ECO's synthesis and layout files have their own list
+       (``runs/layout_hashes_eco.txt``, ``--scope eco`` of the same
+       script), which CI compares too. The ECO stage writes its own bump
+       list (``7_eco_power_sources.toml``), which sign-off's ``rebuilt``
+       holds to the base's.
+     - CI on a landing after the ECO stage exists, comparing both files
+     - passes: CI as it runs on the closing commit ``7dfe8ce`` (19
+       minutes; 30 of 30 of release 1.2's files and 5 of 5 of the ECO's
+       equal to their lists)
+   * - S4
+     - In the ECO's netlist the sticky bit is the spare flop's instance, so
+       a crossing destination named after the RTL register matches nothing
+       and fails, and leaving it out leaves the crossing unlisted.
+     - serious
+     - The ECO's configuration names ``spare_11_flop`` among the list-status
+       snapshot's destinations; release 1.2's entry stays.
+     - ``crossings`` of the ECO's whole run
+     - passes: the trial run with the RTL's name failed as the case says
+       (``u_apb.overflow_seen`` matches nothing); with the spare flop's name
+       the snapshot's bit 26 to ``spare_11_flop`` is qualified, 10 of 10
+       items pass in the ECO run and the release run
+   * - S5
+     - The drawn mutants seldom reach the few new lines, and the project may
+       not write its own mutant runner.
+     - serious
+     - The ECO's configuration lists four ``[[fault]]`` entries of the new
+       logic (clear winning over set, ``rst_n`` clearing the bit, the
+       ``presetn`` clear dropped, the revision dropped), each planted by
+       ``make eco-sources ECO_FAULT=...`` and each with ``fails =
+       "bench"``.
+     - ``faults`` of the ECO's whole run
+     - passes: 4 of 4 caught in the ECO run and the release run; no drawn
+       mutant falls in the new lines

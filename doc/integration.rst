@@ -12,7 +12,10 @@ the figures here are those of release 1.2's run, ``make signoff`` at commit
 (``runs/signoff_05_release_1_2.rst``); the pin figures are read from its
 routed DEF. Release 1.1 (commit ``45a3f0f``) has the same outline, pins,
 grid, budgets and function, without the spare cells and decap. Release 1.0's macro (436.014 x 218.160 um, commit ``527c33a``)
-is described by that commit's copy of this document.
+is described by that commit's copy of this document. Release 1.3 changes
+release 1.2's top in metal alone, for two APB register bits (Release 1.3
+below); its pins, grid, budgets and layout figures are release 1.2's unless
+that section says otherwise.
 
 Pins
 ----
@@ -458,6 +461,116 @@ fillers.
      - 5,805 um2
      - RVT 13,309, LVT 7,940, SLVT 2,094
 
+Release 1.3: a change carried by metal
+--------------------------------------
+
+Release 1.3 adds ``STATUS[3]`` (overflow seen) and the metal revision in
+``ID[15:8]`` (interface document, configuration and status registers) to
+release 1.2's routed top by rewiring spare cells in metal alone. The tile,
+every base layer, every cell and its place, the ports, pins, outline, clock
+tree and grid are release 1.2's. The change is a stage of its own on release
+1.2's final top database (``flow/top/eco.tcl``, run by ``make eco-route``),
+and the patched RTL (``eco/nms_apb.patch``) is synthesized beside it as the
+ECO's reference. Both are built in ``build/eco``, and ``make signoff`` builds
+and signs off release 1.2's levels and the ECO from one checkout
+(``doc/release_1.3.rst``). Figures in this section are those of the ECO's
+stage and whole sign-off run (``ponderosa_nms_eco.full``) in the release
+run, ``make signoff`` of commit ``7dfe8ce``.
+
+The stage takes the complete ``pclk`` cluster nearest the drivers of the
+nets that the change reads, which is cluster 11 (21.3 um along x plus y
+from their mean place at (168.4, 196.2) um). It uses seven of its cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs (were)
+     - output
+   * - ``spare_11_nor0`` (NOR2x1)
+     - the spare flop's QN (``net2997``), the QN of the ``presetn``
+       synchronizer's last stage (``_03413_``) (high tie)
+     - ``eco_overflow_seen_and_ready``: the bit, out of reset
+   * - ``spare_11_aoi`` (AOI22x1)
+     - the capture term of ``LIST_STATUS[31]`` (``_10413_``) and the
+       snapshot's overflow bit (``_10475_``), ``eco_overflow_seen_and_ready``
+       and ``read_select[3]``'s QN (``_02494_``) (low tie)
+     - ``eco_overflow_next_low``
+   * - ``spare_11_inv0`` (INVx2)
+     - ``eco_overflow_next_low`` (low tie)
+     - ``eco_overflow_next``, the flop's D
+   * - ``spare_11_flop`` (SDFHx1)
+     - D from ``eco_overflow_next`` (low tie); clock, scan enable and scan
+       input as before
+     - QN, still the scan input of the next flop of chain 4
+   * - ``spare_11_inv1`` (INVx2)
+     - ``eco_overflow_seen_and_ready`` (low tie)
+     - ``eco_overflow_not_term``
+   * - ``spare_11_oai`` (OAI22x1)
+     - ``eco_overflow_not_term``, ``_02494_``, the complement of the old
+       read data of bit 3 (``_04701_``) and the cluster's low tie (high tie)
+     - ``eco_overflow_read_data_3``, into the buffer of ``apb_prdata[3]``
+   * - ``spare_11_nand0`` (NAND2x1)
+     - the complement of the old read data of bit 8 (``_04710_``) and the
+       complement of ``ID``'s read enable (``_04687_``) (low tie)
+     - ``eco_overflow_read_data_8``, into the buffer of ``apb_prdata[8]``
+
+The port buffers of bits 3 and 8 (``output4197`` and ``output4202``) take
+the new read data, and the inverters that fed them before (``_12581_`` and
+``_12595_``) are left driving nothing. The stage adds six nets and
+disconnects or connects pins on twelve more (``_02494_``, ``_03413_``,
+``_04687_``, ``_04701_``, ``_04710_``, ``_10413_``, ``_10475_``,
+``net2997``, ``net4039``, ``net4044``, ``spare_11_hi``, ``spare_11_lo``),
+and only those 18 nets lose their wires and are routed again (incremental global route, then the
+detailed router from what is left, with no marker and no antenna fault).
+Sign-off's frozen check counts 18 nets rerouted and no cell added, removed,
+moved or resized. The new wires lie on M2 to M6 with vias V1 to V5, so the
+change needs new masks for those ten layers and no other
+(``runs/masks_01_release_1_3.rst``). No layer below M1 differs, and M1 and
+the layers above M6 are unchanged.
+
+The new paths and their worst slack in the whole run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - slack
+   * - ``u_apb.snapshot[26]`` (clk) to ``spare_11_flop`` (pclk)
+     - 833 ps between the clocks
+     - +555.0 ps setup (slow corner)
+   * - into ``spare_11_flop`` on ``pclk``
+     - 10 ns period
+     - +9,286.7 ps setup, +53.8 ps hold (fast corner)
+   * - read data to ``apb_prdata[3]`` and ``apb_prdata[8]``
+     - 5 ns output delay
+     - +4,200.2 ps (bit 3) and +4,218.0 ps (bit 8) setup, +86.1 and +96.8 ps hold (fast corner)
+
+No path missed setup, hold, slew or capacitance, so no spare buffer or
+inverter pair was needed. The new load on the ``presetn`` synchronizer's
+output slows the buffer that feeds every read-data gate, so the other
+``apb_prdata`` bits lose up to 55 ps of their 4.2 ns of setup slack.
+
+Spares after the change (``make eco-targets``): the top keeps 16 complete
+clusters, of which cluster 12 (x = 198.9 um) is the only one on ``pclk``.
+Cluster 11 keeps its buffer, ``nand1``, ``nor1`` and ``xor`` with every
+input still tied, and its two tie cells, whose low tie now also holds the
+OAI22's fourth input. Measured over the complete clusters only, the top's
+reach grows from 28.1 um to 52.2 um. The 30 um reach is release 1.2's base
+target, and for release 1.3 it is reported, not required. A tile's ten
+clusters are all unused.
+
+A next change carried by metal at the top will find:
+
+* on ``pclk``, one complete cluster (12), about 30 um east of the APB
+  registers, and cluster 11's four free gates beside the new logic;
+* the two inverters ``_12581_`` and ``_12595_``, which drive nothing now
+  and can be taken as spares;
+* the same layers as this change (M1 to M7 away from the straps), and a
+  ``pclk`` chain 4 whose flops are unchanged in number, so the ATE patterns
+  keep their length.
+
 Kept-box slots
 --------------
 
@@ -510,10 +623,18 @@ Open items
 * The loader and the output formatter are placed freely rather than at the
   spine's ends. Held at the west end, the loader's region took bank 0's
   slice of the spine and its clock slew failed.
-* Sign-off found nothing to judge in ``frozen``, ``antenna`` and ``faults``.
+* Release 1.2's own runs found nothing to judge in ``frozen``,
+  ``antenna`` and ``faults``; the ECO's whole run judges ``frozen`` (6 of 6
+  items) and ``faults`` (4 of 4 planted faults caught), and ASAP7 has no
+  antenna rules for ``antenna``.
 * The top's Liberty model reads the ``pclk`` ports' hold up to 15.2 ps
   (``apb_prdata[8]``, slow) and ``s_axis_tdata[68]``'s setup 8.6 ps short of
   the routed top, and the tile's model ``kept_start``'s hold 7.5 ps short:
   pessimistic, cause not found (``doc/views.rst``). The models' power was
   not compared.
+* Release 1.3's top model reads ``apb_prdata[0]`` and ``apb_prdata[1]``'s
+  setup 14.9 ps short of the ECO's routed top (7.0 ps in release 1.2):
+  pessimistic, cause not found (``doc/views.rst``).
+* No path of release 1.3 missed, so the ECO stage's repair with a spare
+  buffer or an inverter pair has not been exercised.
 * Every figure was made on one machine.

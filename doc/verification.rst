@@ -318,6 +318,28 @@ of the drawn mutants falls in the overflow seen logic, which is why the four
 faults above are planted. The kept boxes were counted from poppy's runs of
 the twelve tests.
 
-``tb/reset_x/nms_reset_x_tb.sv`` is also frozen, and it still expects
-release 1.2's ``ID`` value. It passes on release 1.2's RTL and fails on the
-patched RTL at its ``ID`` read, so it does not check the ECO's RTL.
+``tb/reset_x/nms_reset_x_tb.sv`` is also frozen, and it expects release
+1.2's ``ID`` value, so it fails on the patched RTL at its ``ID`` read. Its
+change is ``eco/nms_reset_x_tb.patch``, which expects revision 1 and
+nothing else, and ``make eco-xcheck`` runs the patched copy on the patched
+RTL. The new bit is reset by ``presetn`` and reads 0 in that bench's
+``STATUS`` read after both resets.
+
+Own checks of the ECO
+---------------------
+
+``make eco-own-checks`` runs every own check on the ECO's top (``7_eco``)
+and the patched sources, with release 1.2's tile (``TOP_LAST``,
+``TILE_LAST`` and ``SOURCES`` in ``scripts/check_inputs.mk``): the
+equivalence of the patched synthesis and of the ECO's netlist (written from
+its DEF) with the patched RTL, the four-state reset simulation and the
+latency table on the patched RTL and bench, the scan shift through every
+chain of the ECO's routed netlist, with ``spare_11_flop`` still the last
+flop of chain 4, flat timing, the targets with the spares used and left,
+and the mask comparison. ``make eco-checks-bad`` shows each failing on a
+bad input of the ECO. The equivalence's bad input is the ECO's netlist with
+``spare_11_nand0``'s input ``A`` back on its tie, which it finds not
+equivalent in seconds. With ``spare_11_flop``'s data input back on its tie
+instead, the checker gave no answer in 305 s (exit 2, which fails), because
+the difference shows only after a list with overflow; that input is not
+part of ``make eco-checks-bad``.

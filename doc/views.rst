@@ -283,3 +283,9 @@ layout, which gave the same reports):
 
 ``make eco-views-bad`` at the same commit failed each comparison on its
 bad input, the moved pin shape against the base's LEF included.
+
+In the release run of release 1.3 (``make signoff`` of ``7dfe8ce`` from a
+clean checkout, ``runs/signoff_06_release_1_3.rst``), ``make -j 2
+views-check eco-views-check`` passed the same checks on the same layouts,
+with the top's LEF equal to the base's, and ``make checks-bad`` ran
+``make eco-views-bad`` on them.

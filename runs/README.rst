@@ -396,6 +396,14 @@ not read.
      - 0
      -
      - ``spares_01_base.rst``
+   * - top 16, release 1.3: the ECO stage on top 15's final database (spare cluster 11 rewired)
+     - whole sign-off (ECO run, release run)
+     - +40.4, +7.4
+     - 0
+     - +46.5, +7.8
+     - 0
+     - 0
+     - ``signoff_06_release_1_3.rst``, ``masks_01_release_1_3.rst``
 
 Hosts and threads
 -----------------

@@ -8,38 +8,47 @@ rotated boxes. Kept boxes leave on a valid-only stream in fixed slots that
 depend only on their rank. The block is hardened in ASAP7 at 1.2 GHz as two
 levels: `nms_tile` (seven copies, 64 candidates each) under `ponderosa_nms`.
 
-This is release 1.2 of the block, at commit `e71c289`: release 1.1's
-design with spare cells and decap in the base layers of both levels. The
-seven tiles stand in one row along the south edge under a spine along the
-north edge, in a die of 397.740 x 198.720 um (79,039 um2). Each tile holds
-10 clusters of 13 spare cells and the spine 17, so that a later change of
-function can be carried by metal alone, and decap fills the rows' gaps.
-Both levels are signed off: `make signoff` in a clean checkout of that
-commit gave SIGNOFF PASS at `nms_tile` and at `ponderosa_nms` in both modes
-at every corner, and the project's own checks passed on the same layouts
-(`runs/signoff_05_release_1_2.rst`). Every figure below comes from that run
-unless its row names another. Later commits change records and documents
-only, and `make test` shows that they build the same layouts
-(`runs/layout_hashes.txt`). `doc/release_1.2.rst` sets release 1.2 beside
-release 1.1, which is commit `45a3f0f`; `make SPARES=no` builds release
-1.1's layouts in `build/row`, and `make FLOORPLAN=columns SPARES=no`
-release 1.0's (commit `527c33a`) in `build/columns`.
+This is release 1.3 of the block, at commit `7dfe8ce`: release 1.2's
+layouts with one change of function carried by metal alone. The APB
+registers gain a sticky overflow bit in `STATUS[3]` and the metal revision
+in `ID[15:8]` (`ID` reads `0x4E4D_0107`), made by rewiring seven cells of a
+spare cluster in release 1.2's routed top; every base layer, cell, pin and
+the tile are release 1.2's, and only the masks M2 to M6 and V1 to V5
+change. The seven tiles stand in one row along the south edge under a
+spine along the north edge, in a die of 397.740 x 198.720 um (79,039 um2).
+Both releases are signed off: `make signoff` in a clean checkout of that
+commit gave SIGNOFF PASS at `nms_tile` and `ponderosa_nms` (release 1.2)
+and at the ECO's top, `ponderosa_nms_eco` (release 1.3), in both modes at
+every corner, and the project's own checks passed on both
+(`runs/signoff_06_release_1_3.rst`). Every figure below comes from that run
+unless its row names another. Later commits change records and documents,
+and add the rule of one picture (`make eco-picture`); `make test` shows
+that they build the same layouts (`runs/layout_hashes.txt`,
+`runs/layout_hashes_eco.txt`).
+`doc/release_1.3.rst` sets release 1.3 beside release 1.2, which is commit
+`e71c289` and which the same checkout builds in `build`; the ECO is built
+on it in `build/eco`. `make SPARES=no` builds release 1.1's layouts (commit
+`45a3f0f`) in `build/row`, and `make FLOORPLAN=columns SPARES=no` release
+1.0's (commit `527c33a`) in `build/columns`.
 
-![Routed top: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_2.png)
+![Routed top of release 1.3: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_3.png)
 
 ## Targets and results
 
 `runs/README.rst` lists every run and its record. "Release run" is the
-whole sign-off of each level in `make signoff` of release 1.2
-(`runs/signoff_05_release_1_2.rst`), and the own checks are those that
-`make signoff` runs beside it on the same layouts.
+whole sign-off of each level in `make signoff` of release 1.3
+(`runs/signoff_06_release_1_3.rst`), and the own checks are those that
+`make signoff` runs beside it on the same layouts. The `ponderosa_nms`
+column gives release 1.3's top (the ECO's whole run and own checks) where
+the two releases differ, and release 1.2's top has the figures of
+`doc/release_1.3.rst`.
 
 | target | limit | `nms_tile` | `ponderosa_nms` | run |
 |---|---|---|---|---|
 | clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.2 ps, hold +5.8 ps (FF) | setup +46.5 ps, hold +7.8 ps (FF) | release run |
 | round (kept-box spacing) | 120 cycles | | 106 | release run, bench |
 | full list, last beat to 256th box | 31,000 cycles | | 27,042 | release run, bench |
-| kept boxes at their tabled cycle | every box | | 2,286 boxes on RTL, none off the table | bench, `make latency` |
+| kept boxes at their tabled cycle | every box | | 2,286 boxes on RTL (2,328 with release 1.3's bench), none off the table | bench, `make latency` |
 | round turnaround | 8 cycles | | 6 | release run, goal |
 | outline (goal) | 8,931 and 95,121 um2 | 8,894.4 um2 | 79,038.9 um2 | release run, goals |
 | die area | 90,000 um2 | | 79,039 um2 | `make targets` |
@@ -49,7 +58,9 @@ whole sign-off of each level in `make signoff` of release 1.2
 | outline ratio | 2 : 1 | 54.540 x 163.080 um | 397.740 x 198.720 um (2.0015 : 1) | `make targets` |
 | static drop | 0.4% tile, 1.6% top | 0.20% | 1.50% (VSS), 1.27% (VDD) | release run |
 | placed cells, all levels | about 320,000 | 41,092 each, 130 of them spares | 19,576 own, 221 of them spares; 307,220 in all | release run |
-| spare cells: clusters, reach | every site within 30 um | 10, 27.5 um | 17, 28.1 um | `make targets` |
+| spare cells: clusters, reach | every site within 30 um (release 1.2's base) | 10, 27.5 um | 17, 28.1 um in release 1.2; after release 1.3 16 complete, 52.2 um (reported) | `make targets`, `make eco-targets` |
+| change carried by metal (release 1.3) | no base layer, cell or pin changes | | 0 cells added, removed, moved or resized; 18 nets rerouted; masks M2 to M6 and V1 to V5 differ, none below M1 | release run (frozen, goals), `make eco-masks` |
+| new paths (release 1.3) | 833 ps between clocks, 5 ns output delay | | snapshot to overflow bit +555.0 ps (SS); into the bit, hold +53.8 ps (FF); read data to `apb_prdata[3]` and `[8]`, setup +4,200.2 ps (SS), hold +86.1 ps (FF) | release run |
 | decap cells, area | | 12,446, 1,911 um2 | 23,343, 5,805 um2 | flow |
 | power, func workload (decap left out) | | 22.3 mW | 258 mW | release run (estimates) |
 | clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 52.4 ps, 0 of 56,418 pins over | `make targets` |
@@ -60,7 +71,7 @@ whole sign-off of each level in `make signoff` of release 1.2
 | lines, branches covered | 90% | 99.9%, 99.9% (the tile's own bench alone: 97.2%, 96.1%) | 98.0%, 96.9% | release run |
 | mutants caught, all and control | 85%, 70% | 96.7%, 100% (the tile's own bench alone: 96.7%, 90.0%) | 90%, 75% | release run |
 | DRC, LVS | clean | 0, pass | 0, pass | release run |
-| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass | `make views-check` |
+| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass; release 1.3's top LEF equal to release 1.2's | `make views-check`, `make eco-views-check` |
 
 ## Status
 
@@ -68,9 +79,18 @@ Closed:
 - Specification, reference model, vectors, RTL of both levels, top-level
   testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with one
   change since, the scan entry flops (specification, RTL freeze). Releases
-  1.1 and 1.2 change no RTL, constraint, bench or vector.
-- `nms_tile` and `ponderosa_nms`: whole sign-off passes in both modes at
+  1.1 and 1.2 change no RTL, constraint, bench or vector; release 1.3's
+  change of function is a patch of the frozen RTL and bench in `eco/`.
+- `nms_tile` and `ponderosa_nms` (release 1.2) and the ECO's top
+  `ponderosa_nms_eco` (release 1.3): whole sign-off passes in both modes at
   every corner from a clean checkout (release run), and nothing is pending.
+- Release 1.3, the first change carried by metal: the ECO stage rewires
+  spare cluster 11 on release 1.2's routed top, with no cell added, removed,
+  moved or resized and only the 18 touched nets rerouted; its netlist is
+  proved equal to the patched RTL, the frozen comparison, crossings, gate
+  simulation, scan and four planted faults of the new logic pass in its
+  whole run, and the masks that differ are M2 to M6 and V1 to V5
+  (`doc/release_1.3.rst`, integration notes, Release 1.3).
 - Spare cells and decap (release 1.2): spare clusters on a fixed grid at
   both levels, every site within 30 um of one, every spare kept in its
   master and place to the final layout, each spare flop on its region's
@@ -115,8 +135,15 @@ Open and listed:
   its supply straps, and the top's M6 straps are centred there
   (`runs/signoff_03_row_before_switch.rst`). Power leaves the decap cells
   out: the kit gives them no Liberty view.
-- No change carried by metal has been routed on the spares yet; the notes
-  on such a change rest on the layouts' checks.
+- The ECO's top model reads `apb_prdata[0]` and `apb_prdata[1]`'s setup
+  14.9 ps short of the routed top (7.0 ps in release 1.2): pessimistic,
+  cause not found (`doc/views.rst`).
+- The bench does not test deterministically that a word which
+  `LIST_STATUS` skips leaves `STATUS[3]` alone, since at the ports it
+  cannot be told from a word taken and replaced between two reads
+  (`doc/verification.rst`). With the spare flop's data input back on its
+  tie, the ECO's equivalence gave no answer in 305 s, so its bad input is a
+  read-data gate's input back on its tie.
 - Mutant survivors at the top change nothing at the ports; two
   `reset_active` faults show only from a random power-up state, which the
   bench does not start from (`doc/verification.rst`).
@@ -138,26 +165,35 @@ layout flow of both levels through detailed routing, the early sign-off of
 both placed levels, the slack, routing, placement and goal checks of both
 routed levels, the equivalence of each level's netlists to the RTL and the
 four-state reset simulation, and compares the layouts with
-`runs/layout_hashes.txt`. Run as CI runs it (`.ci/run` in a clean clone
-with an empty environment), it took 16 minutes on this machine at commit
-`e71c289`, with 30 of 30 layout files equal to the release run's.
+`runs/layout_hashes.txt`. It also runs release 1.3's ECO stage on the
+routed top, the ECO's design and bench checks on the patched sources, the
+proof of the ECO's netlist against the patched RTL, and compares the ECO's
+files with `runs/layout_hashes_eco.txt`. Run as CI runs it (`.ci/run` in a
+clean clone with an empty environment), it took 19 minutes on this
+machine at commit `7dfe8ce`, with 30 of 30 of release 1.2's layout files
+and 5 of 5 of the ECO's equal to the release run's.
 
 To sign off and hand over, from a clean checkout:
 
     make signoff
-    make views views-check
+    make views-check eco-views-check
 
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off of both levels (`signoff run --record`, which writes
 `runs/signoff.csv`), with the project's own checks beside it: equivalence,
 four-state reset simulation, the latency table, scan shift simulation of
 both levels, flat timing across the hierarchy and the targets that sign-off
-does not measure. It also writes `runs/layout_hashes.txt`. On this machine
-it took 81 minutes for release 1.2, most of it in the two whole runs.
-`make views` writes the hand-off views into `build/views`, and `make
-views-check` times them against the routed layouts and the whole runs
-(`doc/views.rst`). `make checks-bad` shows each of the project's own checks
-failing on a bad input.
+does not measure. It also writes `runs/layout_hashes.txt`. Then it builds
+release 1.3's ECO to GDS and runs its whole sign-off
+(`signoff/ponderosa_nms_eco.toml`) with the same own checks on the ECO's
+top and patched sources, the mask comparison against release 1.2's GDS,
+and writes `runs/layout_hashes_eco.txt`. On this machine it took
+145 minutes for release 1.3, most of it in the three whole runs.
+`make views` and `make eco-views` write the hand-off views of release 1.2
+into `build/views` and of release 1.3 into `build/eco/views`, and `make
+views-check` and `make eco-views-check` time them against the routed
+layouts and the whole runs (`doc/views.rst`). `make checks-bad` shows each
+of the project's own checks failing on a bad input, the ECO's included.
 
 `make SPARES=no` builds release 1.1's layouts, without spare cells and
 decap, in `build/row`, and `make FLOORPLAN=columns SPARES=no` release
@@ -186,6 +222,7 @@ remakes only the stages whose inputs changed.
 | `doc/verification.rst` | reference model, vectors, testbenches and the project's own checks |
 | `doc/integration.rst` | notes for chip integration |
 | `doc/views.rst` | the hand-off views and their checks |
+| `doc/release_1.3.rst` | release 1.3 beside release 1.2: the change carried by metal, how both are built, what stays listed |
 | `doc/release_1.2.rst` | release 1.2 beside release 1.1: what changed and what stays listed |
 | `doc/release_1.1.rst` | release 1.1 beside release 1.0: what changed and what stays listed |
 | `doc/release_1.0.rst` | what release 1.0 holds and what stays listed |
