@@ -3,11 +3,6 @@ export THREADS
 
 include tools/tools.mk
 include flow/common/config.mk
-include eco/eco.mk
-
-# Release 1.3's ECO is made on the default base alone, and make signoff, CI
-# and the bad inputs take it in only there.
-ECO_ON_BASE = $(filter $(DEFAULT_BASE),$(BASE))
 
 TILE = nms_tile
 TOP = ponderosa_nms
@@ -180,12 +175,11 @@ checks-bad: tile-place top-synth tile-route top-route
 	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt
 	! python3 flow/top/check_gds.py --gds $(BUILD)/nms_tile/results/6_final.gds \
 	  --def $(BUILD)/ponderosa_nms/results/6_final.def --block nms_tile=$(BUILD)/nms_tile/results/6_final.gds
-	$(if $(ECO_ON_BASE),$(MAKE) --no-print-directory eco-checks-bad eco-views-bad)
 
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
 # the end. The design checks and each level's checks run beside the flow.
-test: check-design place check-early equiv xcheck route check-routed check-layout-route $(if $(ECO_ON_BASE),eco-test)
+test: check-design place check-early equiv xcheck route check-routed check-layout-route
 ci:
 	$(MAKE) --no-print-directory -k -j 3 test
 
@@ -199,131 +193,9 @@ signoff:
 	$(MAKE) --no-print-directory tile-gds
 	$(MAKE) --no-print-directory -j 2 tile-signoff top-gds
 	$(MAKE) --no-print-directory -j 2 top-signoff own-checks
-	$(if $(ECO_ON_BASE),$(MAKE) --no-print-directory eco-gds)
-	$(if $(ECO_ON_BASE),$(MAKE) --no-print-directory -j 2 eco-signoff eco-own-checks)
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 	rm -rf $(foreach level,$(TILE) $(TOP),$(BUILD)/signoff/$(level).design $(BUILD)/signoff/$(level).early $(BUILD)/signoff/$(level).routed)
 
 include flow/handoff.mk
-
-# RELEASE 1.3
-# The ECO's build folder runs the top's synthesis on the patched RTL, and the
-# ECO stage on the base's routed top (flow/eco.mk, eco/eco.mk).
-ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk LEVEL=top BUILD=$(ECO_BUILD) ABSTRACT_SOURCE=$(ECO_STAGE)
-ECO_VERILOG = $(call eco_files,$(shell grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f))
-.PHONY: eco-synth eco-route eco-gds eco-abstract eco-picture
-eco-synth: eco-sources tile-abstract
-	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" synth
-
-eco-route: eco-synth top-route
-	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" eco
-
-eco-gds: eco-route tile-gds
-	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" eco-gds
-
-eco-abstract: eco-route
-	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" abstract
-
-eco-picture: eco-route
-	$(ECO_MAKE) VERILOG_FILES="$(ECO_VERILOG)" eco-picture
-
-# SIGN-OFF OF THE ECO
-# The ECO's whole run reads the tile's whole run for its levels check and the
-# base's final top as its frozen start. CI runs its sources, bench and
-# constraints checks.
-ECO_SIGNOFF = $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS)
-.PHONY: eco-signoff eco-check-design eco-test
-eco-signoff: eco-gds
-	$(ECO_SIGNOFF) --record --out $(ECO_SIGNOFF_RUN)
-
-eco-check-design: eco-sources
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BASE)/signoff/$(TOP)_eco.design
-
-# In CI, the ECO stage, the proof that its netlist equals the patched RTL,
-# and the ECO's hash list.
-eco-test: eco-check-design eco-equiv check-eco-layout
-
-# HAND-OFF VIEWS OF THE ECO
-# The ECO's top with the base's tile, gathered in the ECO's build folder.
-# The check reads the base's whole run of the tile and the ECO's whole run
-# of the top, and holds the top's LEF to the base's, since a change in metal
-# moves no pin.
-ECO_SIGNOFF_RUN = $(ECO_BASE)/signoff/$(TOP)_eco.full
-ECO_VIEWS_MAKE = $(VIEWS_MAKE) BUILD=$(ECO_BUILD) TOP_LAST=$(ECO_STAGE) TILE_LAST=$(notdir $(ECO_TILE_LAST)) \
-  SIGNOFF_RUNS=$(ECO_BASE)/signoff TOP_RUN=$(ECO_SIGNOFF_RUN) BASE_LEF=$(ECO_BASE)/$(TOP)/views/$(TOP).lef \
-  SOURCE_FOLDERS="rtl constraints flow eco"
-.PHONY: eco-views eco-views-check eco-views-bad
-eco-views: eco-gds eco-abstract top-abstract
-	$(ECO_VIEWS_MAKE) -j $(THREADS) views
-
-eco-views-check: eco-views
-	$(ECO_VIEWS_MAKE) views-check
-
-eco-views-bad: eco-views
-	$(ECO_VIEWS_MAKE) bad
-
-# OWN CHECKS OF THE ECO
-# Each check's make file runs under ECO_CHECK_SETTINGS (eco/eco.mk), on the
-# ECO's top (7_eco) and the patched sources with the base's tile, and writes
-# to $(ECO_BUILD)/checks. The base's checks above stay on release 1.2's
-# layouts and RTL.
-.PHONY: eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing eco-targets
-.PHONY: eco-layout-hashes check-eco-layout eco-own-checks eco-checks-bad
-
-eco-equiv: eco-synth eco-gds
-	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) equiv
-
-eco-xcheck: eco-sources
-	$(CHECK_MAKE) tb/reset_x/xcheck.mk $(ECO_CHECK_SETTINGS) xcheck
-
-eco-latency: eco-sources
-	$(CHECK_MAKE) tb/latency.mk $(ECO_CHECK_SETTINGS) latency
-
-eco-scan-sim: tile-place eco-gds
-	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top $(ECO_CHECK_SETTINGS) scan
-
-eco-flat-timing: tile-route eco-gds
-	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk $(ECO_CHECK_SETTINGS) flat-timing
-
-eco-targets: tile-route eco-gds
-	$(CHECK_MAKE) scripts/targets/targets.mk $(ECO_CHECK_SETTINGS) targets
-
-# The ECO's synthesis and layout files have their own hash list beside the
-# base's, which stays release 1.2's.
-ECO_HASH_FILE = runs/layout_hashes_eco.txt
-ECO_HASH_SOURCE = the ECO build of commit $(shell git rev-parse --short HEAD)
-ECO_LAYOUT_HASHES = python3 scripts/layout/layout_hashes.py --build $(ECO_BUILD) --scope eco
-eco-layout-hashes: eco-synth eco-gds
-	$(ECO_LAYOUT_HASHES) --write $(ECO_HASH_FILE) --source "$(ECO_HASH_SOURCE)"
-
-check-eco-layout: eco-synth eco-gds
-	$(ECO_LAYOUT_HASHES) --check $(ECO_HASH_FILE)
-
-# The masks that the ECO changes against the base's GDS.
-.PHONY: eco-masks
-eco-masks: eco-gds
-	$(CHECK_MAKE) scripts/compare/masks.mk masks
-
-ECO_OWN_CHECKS = eco-equiv eco-xcheck eco-latency eco-scan-sim eco-flat-timing eco-targets eco-masks eco-layout-hashes
-eco-own-checks: $(ECO_OWN_CHECKS)
-
-# Each of the ECO's checks once on a bad input, where it must fail: among
-# them the ECO's netlist with an input of the spare gate that drives
-# apb_prdata[8] back on its tie.
-ECO_CHECKS_BAD_LAYOUT = $(if $(filter row,$(FLOORPLAN)),row-bad,station-bad)
-eco-checks-bad: eco-synth eco-gds tile-place tile-route
-	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) tie-bad
-	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top $(ECO_CHECK_SETTINGS) bad
-	$(CHECK_MAKE) tb/reset_x/xcheck.mk $(ECO_CHECK_SETTINGS) bad
-	$(CHECK_MAKE) tb/latency.mk $(ECO_CHECK_SETTINGS) bad
-	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top $(ECO_CHECK_SETTINGS) bad
-	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top $(ECO_CHECK_SETTINGS) spare-bad
-	$(CHECK_MAKE) scripts/flat_timing/flat_timing.mk $(ECO_CHECK_SETTINGS) bad
-	$(CHECK_MAKE) scripts/targets/targets.mk $(ECO_CHECK_SETTINGS) bad
-	$(CHECK_MAKE) scripts/targets/targets.mk LEVEL=top $(ECO_CHECK_SETTINGS) $(ECO_CHECKS_BAD_LAYOUT) spares-bad
-	@mkdir -p $(ECO_BUILD)/checks
-	awk '!done && /^[0-9a-f]/ { $$1 = sprintf("%064d", 0); done = 1 } 1' $(ECO_HASH_FILE) > $(ECO_BUILD)/checks/layout_hashes_bad.txt
-	! $(ECO_LAYOUT_HASHES) --check $(ECO_BUILD)/checks/layout_hashes_bad.txt
-	$(CHECK_MAKE) scripts/compare/masks.mk masks-bad

@@ -47,7 +47,7 @@ lib = { slow = "$build/nms_tile/views/nms_tile_slow.lib", typical = "$build/nms_
 [[allow]]
 what = "constant_output"
 names = ["apb_prdata[28]", "apb_prdata[29]"]
-reason = "no register of the map has bits 29:28 (the specification's APB register map): ID reads 0x4E4D_00nn and LIST_STATUS leaves bits 30:26 at 0, so both bits always read 0"
+reason = "no register of the map has bits 29:28 (the specification's APB register map): ID reads 0x4E4D_0107 and LIST_STATUS leaves bits 30:26 at 0, so both bits always read 0"
 
 [[allow]]
 what = "unread_input"
@@ -100,8 +100,8 @@ reason = "configuration shadow, frozen while its request is high; the core captu
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.snapshot"]
-to = ["u_apb.list_status"]
-reason = "list status snapshot, held while its request is high; pclk captures it on the synchronized request"
+to = ["u_apb.list_status", "u_apb.overflow_seen"]
+reason = "list status snapshot, held while its request is high; pclk captures it on the synchronized request, into the list status and the overflow seen bit"
 
 # The bump list is written from the placed top; it must match a fresh one.
 [[rebuilt]]
@@ -115,3 +115,22 @@ built = "$build/ponderosa_nms/reports/power_sources.toml"
 figure = "round_turnaround_cycles"
 value = "bench_round_cycles - 100"
 max = 8
+
+# FAULTS
+# The drawn mutants seldom reach the overflow seen bit and the register
+# map's revision, so each change of them is planted and must fail the bench.
+[[fault]]
+patch = "tests/faults/overflow_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overflow_core_reset_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overflow_no_apb_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_no_revision.patch"
+fails = "bench"

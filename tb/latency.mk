@@ -4,12 +4,9 @@ export THREADS
 include tools/sim.mk
 include flow/common/config.mk
 
-# SOURCES picks the RTL and bench that run (scripts/check_inputs.mk).
-include scripts/check_inputs.mk
-
 CHECK_DIR = $(BUILD)/checks/latency
-BENCH = $(call sources,tb/nms_tb_pkg.sv tb/nms_tb.sv)
-RTL_LIST = $(call source_list,rtl/files.f)
+BENCH = tb/nms_tb_pkg.sv tb/nms_tb.sv
+RTL_LIST = rtl/files.f
 BENCH_TOP = nms_tb
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_LIMIT_S = 600

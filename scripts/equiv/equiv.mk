@@ -6,10 +6,9 @@ include tools/equiv.mk
 include flow/common/config.mk
 include flow/$(LEVEL)/config.mk
 
-# TOP_LAST, TILE_LAST and SOURCES pick the layout and the RTL that the check
-# reads (scripts/check_inputs.mk).
+# TOP_LAST and TILE_LAST pick the layout that the check reads
+# (scripts/check_inputs.mk).
 include scripts/check_inputs.mk
-VERILOG_FILES := $(call sources,$(VERILOG_FILES))
 
 RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
 CHECK_DIR := $(shell mkdir -p $(BUILD)/checks/equiv && cd $(BUILD)/checks/equiv && pwd -P)/$(DESIGN_NAME)
@@ -29,7 +28,7 @@ EQUIV_LIBS = $(foreach vt,$(ASAP7_VTS),$(foreach group,SEQ INVBUF SIMPLE AO OA, 
 EQUIV_CLOCKS := $(shell python3 -c "import json; \
   print(' '.join(clock['port'] for clock in json.load(open('designs/$(DESIGN_NAME).json'))['clocks']))")
 
-.PHONY: equiv bad tie-bad
+.PHONY: equiv bad
 equiv: $(foreach stage,$(EQUIV_STAGES),run-$(stage))
 
 .SECONDEXPANSION:
@@ -95,35 +94,5 @@ bad: $(CHECK_DIR)/bad/in/net.v $(CHECK_DIR)/bad/in/ref.v $(CHECK_DIR)/bad/job.ya
 	  echo "equiv $(DESIGN_NAME) bad netlist: PASS, the check fails it as $$verdict ($$seconds s)"; \
 	else \
 	  echo "equiv $(DESIGN_NAME) bad netlist: FAIL, $$verdict ($$seconds s), see $(CHECK_DIR)/bad/$(EQUIV_LOG)"; \
-	  exit 1; \
-	fi
-
-# SPARE PIN BACK ON ITS TIE
-# The last netlist with one pin that an ECO took off its spare cluster's tie
-# net put back on that net must be found different. TIE_BAD_PIN names the
-# pin as INSTANCE.PIN and TIE_BAD_NET the tie net. The default is an input
-# of the gate that drives apb_prdata[8] in release 1.3, which changes a port
-# at the first read. With the overflow seen flop's D on its tie instead, the
-# difference needs a list overflow and the checker gave no answer (exit 2).
-TIE_BAD_PIN ?= spare_11_nand0.A
-TIE_BAD_NET ?= spare_11_lo
-TIE_BAD_STAGE = $(lastword $(EQUIV_STAGES))
-TIE_BAD_DIR = $(CHECK_DIR)/tie_bad_$(subst .,_,$(TIE_BAD_PIN))
-tie_bad_cell = $(basename $(TIE_BAD_PIN))
-tie_bad_port = $(patsubst .%,%,$(suffix $(TIE_BAD_PIN)))
-
-$(TIE_BAD_DIR)/in/net.v: $(CHECK_DIR)/$(TIE_BAD_STAGE)/in/net.v scripts/equiv/edit_once.py
-	@mkdir -p $(@D)
-	python3 scripts/equiv/edit_once.py --pattern '(\s$(tie_bad_cell)\s*\([^;]*?\.$(tie_bad_port)\()\s*(?!$(TIE_BAD_NET)\s*\))[^()]*?\s*\)' \
-	  --replace '\g<1>$(TIE_BAD_NET))' $< $@
-
-tie-bad: $(TIE_BAD_DIR)/in/net.v $(TIE_BAD_DIR)/in/ref.v $(TIE_BAD_DIR)/job.yaml
-	@start=$$(date +%s); $(call equiv_run,$(TIE_BAD_DIR)); status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); verdict=$$($(call equiv_verdict,$$status)); \
-	$(call equiv_excerpt,$(TIE_BAD_DIR)); \
-	if [ $$status -eq $(EQUIV_DIFFERENT) ]; then \
-	  echo "equiv $(DESIGN_NAME) $(TIE_BAD_STAGE) with $(TIE_BAD_PIN) on $(TIE_BAD_NET): PASS, the check fails it as $$verdict ($$seconds s)"; \
-	else \
-	  echo "equiv $(DESIGN_NAME) $(TIE_BAD_STAGE) with $(TIE_BAD_PIN) on $(TIE_BAD_NET): FAIL, $$verdict ($$seconds s), see $(TIE_BAD_DIR)/$(EQUIV_LOG)"; \
 	  exit 1; \
 	fi

@@ -20,8 +20,8 @@ export TYPICAL_ONLY_MACROS = $(GEOM_MACRO) $(SCORE_MACRO)
 # LAST DATABASES AND SIGN-OFF RUNS
 # Each level's views come from the last database of its flow, a stage name
 # under the level's results, and are checked against the whole sign-off run
-# of that database. An ECO names its own top and its own run. Where a base
-# LEF is named, the top's LEF must equal it, since an ECO in metal moves no pin.
+# of that database. Where a base LEF is named, the top's LEF must equal it,
+# as after a change in metal, which moves no pin.
 TILE_LAST ?= 6_final
 TOP_LAST ?= 6_final
 SIGNOFF_RUNS ?= $(BUILD)/signoff

@@ -4,16 +4,13 @@ export THREADS
 include tools/sim.mk
 include flow/common/config.mk
 
-# SOURCES picks the RTL and bench that run (scripts/check_inputs.mk).
-include scripts/check_inputs.mk
-
 CHECK_DIR = $(BUILD)/checks/xcheck
-BENCH = $(call sources,tb/reset_x/nms_reset_x_tb.sv)
+BENCH = tb/reset_x/nms_reset_x_tb.sv
 BENCH_TOP = nms_reset_x_tb
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_LIMIT_S = 600
-RTL_LIST = $(call source_list,rtl/files.f)
-APB_SOURCE = $(call sources,rtl/top/nms_apb.sv)
+RTL_LIST = rtl/files.f
+APB_SOURCE = rtl/top/nms_apb.sv
 
 # Runs the bench on the RTL file list $(1) with its log in $(2). The bench's
 # own summary line decides, beside the exit status.

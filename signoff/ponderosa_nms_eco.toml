@@ -1,174 +1,0 @@
-include = ["signoff/ponderosa_nms.limits.toml", "$power"]
-design = "designs/ponderosa_nms_eco.json"
-
-# Release 1.3: the metal-only ECO on release 1.2's routed top
-# (flow/top/eco.tcl). The base's build folder holds the start and the tile,
-# the ECO's the patched RTL's synthesis and the ECO's layout. The bump list
-# is the base's, and the ECO writes its own from its layout.
-[vars]
-build = "build"
-eco = "build/eco"
-power = "signoff/ponderosa_nms.power.toml"
-
-[files]
-synth = "$eco/ponderosa_nms/results/1_synth.v"
-def = "$eco/ponderosa_nms/results/7_eco.def"
-gds = "$eco/ponderosa_nms/results/7_eco.gds"
-
-# Only metal and vias may change: every cell of the base stays in its place,
-# fill and decap included, with the ports, pins and their order, the outline
-# and the clock tree.
-[frozen]
-start = "$build/ponderosa_nms/results/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 is carried by metal alone on release 1.2's base layers"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ponderosa_nms.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ponderosa_nms.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones and the chains are stitched in layout"
-
-# The tile is hardened at its own level. Its LEF, GDS and timing views join
-# here once the tile's layout writes them.
-[[macro]]
-name = "nms_tile"
-lef = "$build/nms_tile/views/nms_tile.lef"
-report = "$build/signoff/nms_tile.full/report.json"
-gds = "$build/nms_tile/results/6_final.gds"
-lib = { slow = "$build/nms_tile/views/nms_tile_slow.lib", typical = "$build/nms_tile/views/nms_tile_typical.lib", fast = "$build/nms_tile/views/nms_tile_fast.lib" }
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[28]", "apb_prdata[29]"]
-reason = "no register of the map has bits 29:28 (the specification's APB register map): ID reads 0x4E4D_0107 and LIST_STATUS leaves bits 30:26 at 0, so both bits always read 0"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are 32-bit words, so the two low address bits are not decoded, and the widest writable field (THRESH) holds 16 bits; bits of a write beyond a field's width are ignored (the specification's APB register map)"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into a two-flop synchronizer on its own clock (nms_reset_sync)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.copy_request"]
-to = ["u_apb.u_copy_request_sync.first_stage"]
-reason = "request of the configuration copy, pclk to clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.config_ack"]
-to = ["u_apb.u_config_ack_sync.first_stage"]
-reason = "acknowledge of the configuration copy, clk to pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.status_request"]
-to = ["u_apb.u_status_request_sync.first_stage"]
-reason = "request of the list status snapshot, clk to pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.status_ack"]
-to = ["u_apb.u_status_ack_sync.first_stage"]
-reason = "acknowledge of the list status snapshot, pclk to clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.core_cfg_valid", "u_loader.busy_q"]
-to = ["u_apb.u_level_sync.first_stage"]
-reason = "configured and busy levels, clk to pclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.shadow_thresh", "u_apb.shadow_decay", "u_apb.shadow_kept_limit"]
-to = ["u_apb.core_thr", "u_apb.core_k", "u_apb.core_limit"]
-reason = "configuration shadow, frozen while its request is high; the core captures it on the synchronized request"
-
-# The overflow seen bit is spare cluster 11's flop in the ECO's layout, and
-# the netlist knows it by that name. Its set term reads the snapshot's
-# overflow bit under the same capture as the list status.
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.snapshot"]
-to = ["u_apb.list_status", "spare_11_flop"]
-reason = "list status snapshot, held while its request is high; pclk captures it on the synchronized request, into the list status and the overflow seen bit"
-
-# The bump list is written again from the ECO's layout; it must match the
-# base's.
-[[rebuilt]]
-committed = "$power"
-built = "$eco/ponderosa_nms/reports/7_eco_power_sources.toml"
-
-# The round is T + turnaround, with T = S + 63 + D = 100 cycles from the
-# specification's round schedule, so the bench's kept-box spacing gives the
-# turnaround from the last decayed score to the next kept box at the tiles.
-[[goal]]
-figure = "round_turnaround_cycles"
-value = "bench_round_cycles - 100"
-max = 8
-
-# A metal-only change adds, removes, moves and resizes no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# FAULTS
-# The drawn mutants seldom reach the few new lines, so each change of the
-# overflow seen bit and the revision is planted in the patched RTL and must
-# fail the bench. Each is a patch of the patched file, which make applies
-# after the ECO's own.
-[[fault]]
-name = "eco_clear_wins"
-build = "make eco-sources ECO_FAULT=tests/faults/eco_clear_wins.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_core_reset_clears"
-build = "make eco-sources ECO_FAULT=tests/faults/eco_core_reset_clears.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_no_apb_reset"
-build = "make eco-sources ECO_FAULT=tests/faults/eco_no_apb_reset.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_no_revision"
-build = "make eco-sources ECO_FAULT=tests/faults/eco_no_revision.patch"
-fails = "bench"
