@@ -467,3 +467,80 @@ ECO's whole sign-off in the main build (``ponderosa_nms_eco.full``, commit
      - ``faults`` of the ECO's whole run
      - passes: 4 of 4 caught in the ECO run and the release run; no drawn
        mutant falls in the new lines
+
+Release 1.4 plan
+----------------
+
+The plan of release 1.4, a new base with release 1.3's function in the RTL
+and at least 15% less power on the sign-off workload, mainly by gating the
+clock of the tile's pipeline, was reviewed in the same way against the
+requirements, release 1.3's tree and records, and the sign-off command's
+notes. Rows whose status says "open" are covered by runs still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The frame's heading register takes the kept heading under
+       ``kept_start`` in round cycle 0, when no candidate is valid. Gated by
+       the candidate's valid bit alone it keeps the last candidate's
+       heading, and every IoU of the round is wrong.
+     - serious
+     - A gate's enable covers every cycle in which any of its registers
+       takes a value that is read later: the loading candidate's valid bit,
+       and ``kept_start`` for the registers that the kept box uses. An
+       enable comes from a register or from the ``kept_start`` port.
+     - the locked benches, and a planted fault that drops ``kept_start``
+       from the frame's first stage's enable
+     - open
+   * - T2
+     - CI's routed runs measure no power, and a goal on a figure that a run
+       does not measure fails; a pending row for it then fails the whole
+       run, under which nothing fails.
+     - serious
+     - The power goals stand in a file of their own that only the whole
+       runs include, through a variable that ``make signoff`` sets and that
+       is empty otherwise.
+     - CI on every landing after the goals exist, and the closing
+       ``make signoff``
+     - open
+   * - T3
+     - The top counts each tile at the figure of the tile run that its
+       ``[[macro]]`` entry names, and only if that run read the same tile
+       GDS; otherwise at 0 mW, with only a note. A tile measured in another
+       folder gives a top figure far under its goal that is false.
+     - serious
+     - Every top power figure follows a tile run on the same GDS at the
+       macro entry's report path, and each record quotes sign-off's note of
+       the power that each tile counts with, against the tile's figure.
+     - each power record's quoted note
+     - open
+   * - T4
+     - Seven tiles at exactly 15% less save 23.38 mW of the top's 38.76 mW,
+       so the rest must come from the top's own part, where the banks and
+       the loader are gated already.
+     - serious
+     - The specification's power section splits the 38.76 mW between the
+       tiles and the top from a breakdown made before any change, and names
+       the change that carries each part; the tile's goal is the lower of
+       18.92 mW and its share.
+     - the breakdown record, the power section and the goals of the
+       closing run
+     - open
+   * - T5
+     - The lock's bench is now release 1.3's, and every earlier release
+       commit carries release 1.2's bench, so a clone of one beside the
+       checkout fails its tile sign-off on the lock.
+     - serious
+     - Earlier releases are rebuilt from a clone of their commit made
+       inside the build folder, which has no lock beside it.
+     - the README's release table and rebuild steps
+     - closed at ``7997b9d``: the steps stand in the README; a rebuild of
+       an earlier release was not run

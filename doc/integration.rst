@@ -475,7 +475,11 @@ ECO's reference. Both are built in ``build/eco``, and ``make signoff`` builds
 and signs off release 1.2's levels and the ECO from one checkout
 (``doc/release_1.3.rst``). Figures in this section are those of the ECO's
 stage and whole sign-off run (``ponderosa_nms_eco.full``) in the release
-run, ``make signoff`` of commit ``7dfe8ce``.
+run, ``make signoff`` of commit ``7dfe8ce``, and the files and goals named
+here are that commit's. From commit ``7997b9d`` the tree holds the same
+function in its RTL, and the ECO, its stage and its goals have left it, so
+release 1.3 is rebuilt from its own commit (README, Releases). A base
+built from the tree has full spare clusters again.
 
 The stage takes the complete ``pclk`` cluster nearest the drivers of the
 nets that the change reads, which is cluster 11 (21.3 um along x plus y

@@ -262,9 +262,9 @@ state), except while ``presetn`` or its synchronizer is asserted, when
    * - 0x014
      - ``ID``
      - RO
-     - 0x4E4D_mmnn
-     - [7:0] NUM_TILES, [15:8] metal revision (0 in release 1.2, 1 from
-       release 1.3, which reads 0x4E4D_0107)
+     - 0x4E4D_0107
+     - [7:0] NUM_TILES, [15:8] revision of this register map (0 up to
+       release 1.2, 1 from release 1.3)
 
 Unused bits read 0. A write to a read-only or unmapped address, or a read of
 an unmapped address, completes with ``apb_pslverr`` high and changes nothing;

@@ -8,7 +8,10 @@ sticky overflow bit in ``STATUS[3]`` and the metal revision in ``ID[15:8]``
 rewiring spare cells of release 1.2's routed top. The tile, every base
 layer, every cell and its place, the ports, pins, outline, clock tree and
 grid are release 1.2's, and so are the RTL, bench, constraints and flow in
-the tree. Release 1.2 is commit ``e71c289``.
+the tree. Release 1.2 is commit ``e71c289``. Files and make goals named in
+this note are those of ``7dfe8ce``, from which the release is rebuilt; from
+commit ``7997b9d`` on the tree holds the function in its RTL and no longer
+carries the ECO.
 
 What changed
 ------------

@@ -466,10 +466,14 @@ bit is 1, so it sees exactly the words that ``LIST_STATUS`` takes, and it is
 cleared by the access phase of a ``STATUS`` read unless a capture sets it in
 the same cycle. The synchronized ``presetn`` clears it, and ``rst_n`` does
 not reach it. Its set term reads the snapshot's overflow bit under the same
-capture as ``LIST_STATUS``, so that crossing stays a qualified one. ``ID``
-gives the metal revision in bits 15:8 (1 from release 1.3). Release 1.3 is a
-metal-only change of release 1.2's routed top (Release 1.3 in the
-integration notes).
+capture as ``LIST_STATUS``, so that crossing stays a qualified one.
+
+``ID[15:8]`` is the revision of the register map that software sees. It was
+named the metal revision when release 1.3 added ``STATUS[3]`` in metal on
+release 1.2's layers, and it counts changes of the map, not of the masks:
+it reads 1 from release 1.3 on. A later base that changes nothing that
+software sees keeps it, so release 1.4 reads ``0x4E4D_0107`` like release
+1.3.
 
 Every path between ``clk`` and ``pclk``, and from every reset input, is
 bounded by ``set_max_delay`` of 833 ps.
@@ -626,8 +630,7 @@ decap cells in the rows' gaps. Spares are layout cells, not RTL: the RTL,
 constraints and bench do not change. Each spare flop is clocked by the tree
 of its region and stitched into a scan chain with its data input tied, so
 that a change carried by metal alone rewires only that input and the
-gates' inputs and outputs. ``make`` builds that base, and ``make
-SPARES=no`` release 1.1's; the clusters, grids, reach and decap are in the
+gates' inputs and outputs. ``make`` builds that base; the clusters, grids, reach and decap are in the
 integration notes (Spare cells), ``runs/spares_01_base.rst`` and
 ``runs/signoff_05_release_1_2.rst``.
 
@@ -648,3 +651,9 @@ Changes after the freeze:
   equivalence and RTL checks failed on those four tile inputs (record
   ``top_02_whole_runs``). The flops are now declared in the RTL, and layout
   leaves them plain and in place (record ``top_04_entry_flops``).
+* Release 1.3's change of function (``nms_apb``, the overflow seen bit in
+  ``STATUS[3]`` and the register map's revision in ``ID[15:8]``). Release
+  1.3 carried it in metal on release 1.2's layouts, with the RTL change as a
+  patch that its ECO applied to a copy. The next base takes it into the RTL
+  (commit ``7997b9d``), with release 1.3's testbench, so that the RTL, the
+  bench and the layouts agree again.

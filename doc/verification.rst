@@ -205,17 +205,16 @@ The kept-limit lists of ``test=apb`` fail when a running list takes the next
 list's limit, which no other run notices, and its first beats next to the
 threshold catch each node of the prune compare stuck at 1.
 
-Release 1.3 testbench
----------------------
+Overflow seen bit and revision
+------------------------------
 
-Release 1.3 adds the overflow seen bit (``STATUS[3]``) and the metal revision
-in ``ID[15:8]``. The bench of release 1.2 is frozen in ``tb/``, so we carry
-the change as ``eco/nms_tb.patch``, which ``make eco-sources`` applies to a
-copy in the ECO's build folder together with the RTL patch. The ECO's design
-description names that copy. ``tb/nms_tb.sv`` as committed still checks
-release 1.2's RTL, and it fails on the patched RTL at both changed checks.
+Release 1.3 added the overflow seen bit (``STATUS[3]``) and the register
+map's revision in ``ID[15:8]``. Release 1.3 carried the bench's change as a
+patch applied to a copy, beside the RTL patch of its ECO. From commit
+``7997b9d`` both are in the tree: ``tb/nms_tb.sv`` is release 1.3's bench,
+and it fails on release 1.2's RTL at both changed checks.
 
-The patch changes two existing checks, only as far as the specification
+The change touched two existing checks, only as far as the specification
 does:
 
 * the unused bits check of ``STATUS`` covers bits 31:4 (31:3 before);
@@ -252,18 +251,19 @@ cycle apart, and runs each window twice, with the reads on either parity of
 number of ``pclk`` edges later, so one parity meets it, and that number steps
 only once within a ``pclk`` cycle, so at least two windows hold it for both
 bursts. The bench fails if the ``tlast`` beat is not taken in the cycle it
-was offered for, or if the reads are not back to back. A probe of the patched
-RTL outside the bench saw the capture in the access phase of a read in three
+was offered for, or if the reads are not back to back. A probe of release
+1.3's RTL outside the bench saw the capture in the access phase of a read in three
 of the six bursts, one in each window.
 
 The reference model needs no change. It models the list rules and not the
 registers, and the overflow flag that it writes into every ``E`` record is
 the one the list status history already carries.
 
-Sign-off plants four faults of the new logic, each a patch in
-``tests/faults`` applied after the ECO's patches. Each was caught by the
-patched bench in poppy and again in sign-off's ``faults`` check (Verilator),
-and the clean patched RTL passes every run:
+Sign-off plants four faults of the new logic, each a patch of
+``rtl/top/nms_apb.sv`` in ``tests/faults`` and a ``[[fault]]`` entry of the
+top's configuration. In release 1.3 each was caught by the bench in poppy
+and again in sign-off's ``faults`` check (Verilator), and the clean RTL
+passes every run:
 
 .. list-table::
    :header-rows: 1
@@ -271,21 +271,22 @@ and the clean patched RTL passes every run:
    * - fault
      - change
      - caught by
-   * - ``eco_clear_wins``
+   * - ``overflow_clear_wins``
      - a read clears the bit in the cycle that a word with overflow lands
      - ``test=overflow``, in one burst of each window
-   * - ``eco_core_reset_clears``
+   * - ``overflow_core_reset_clears``
      - ``rst_n`` clears the bit
      - ``test=overflow``, after both ``rst_n`` lengths
-   * - ``eco_no_apb_reset``
+   * - ``overflow_no_apb_reset``
      - ``presetn`` leaves the bit
      - ``test=overflow``, after ``presetn``
-   * - ``eco_no_revision``
+   * - ``map_no_revision``
      - ``ID[15:8]`` reads 0
      - ``test=apb``, at the first ``ID`` read
 
-The figures come from ``signoff run signoff/ponderosa_nms_eco.toml --only
-bench,coverage,mutants`` on the commit that added the patch, against
+The figures come from release 1.3's ``signoff run
+signoff/ponderosa_nms_eco.toml --only bench,coverage,mutants`` on the commit
+that added the patch (configuration and commit of release 1.3), against
 release 1.2's whole sign-off run:
 
 .. list-table::
@@ -318,28 +319,10 @@ of the drawn mutants falls in the overflow seen logic, which is why the four
 faults above are planted. The kept boxes were counted from poppy's runs of
 the twelve tests.
 
-``tb/reset_x/nms_reset_x_tb.sv`` is also frozen, and it expects release
-1.2's ``ID`` value, so it fails on the patched RTL at its ``ID`` read. Its
-change is ``eco/nms_reset_x_tb.patch``, which expects revision 1 and
-nothing else, and ``make eco-xcheck`` runs the patched copy on the patched
-RTL. The new bit is reset by ``presetn`` and reads 0 in that bench's
-``STATUS`` read after both resets.
+``tb/reset_x/nms_reset_x_tb.sv`` expects revision 1 in its ``ID`` read
+from the same commit on. The new bit is reset by ``presetn`` and reads 0 in
+that bench's ``STATUS`` read after both resets.
 
-Own checks of the ECO
----------------------
-
-``make eco-own-checks`` runs every own check on the ECO's top (``7_eco``)
-and the patched sources, with release 1.2's tile (``TOP_LAST``,
-``TILE_LAST`` and ``SOURCES`` in ``scripts/check_inputs.mk``): the
-equivalence of the patched synthesis and of the ECO's netlist (written from
-its DEF) with the patched RTL, the four-state reset simulation and the
-latency table on the patched RTL and bench, the scan shift through every
-chain of the ECO's routed netlist, with ``spare_11_flop`` still the last
-flop of chain 4, flat timing, the targets with the spares used and left,
-and the mask comparison. ``make eco-checks-bad`` shows each failing on a
-bad input of the ECO. The equivalence's bad input is the ECO's netlist with
-``spare_11_nand0``'s input ``A`` back on its tie, which it finds not
-equivalent in seconds. With ``spare_11_flop``'s data input back on its tie
-instead, the checker gave no answer in 305 s (exit 2, which fails), because
-the difference shows only after a list with overflow; that input is not
-part of ``make eco-checks-bad``.
+Release 1.3's own checks of its ECO (equivalence of the ECO's netlist,
+scan, flat timing, the spares used and the masks) are described and run at
+its commit, and left the tree with the ECO.

@@ -184,8 +184,10 @@ Release 1.3
 -----------
 
 Release 1.3 changes the top in metal alone: spare cluster 11 carries the
-overflow seen bit (``STATUS[3]``) and the metal revision (``ID[15:8]``),
-and the tile is release 1.2's. ``make eco-views`` gathers the views of the
+overflow seen bit (``STATUS[3]``) and the register map's revision
+(``ID[15:8]``), and the tile is release 1.2's. The goals below are those of
+commit ``7dfe8ce``, from which release 1.3 is rebuilt; they left the tree
+with the ECO. ``make eco-views`` gathers the views of the
 ECO's top (``7_eco`` in ``build/eco``, with the abstract of ``make
 eco-abstract``) and of the base's tile into ``build/eco/views``. ``make
 eco-views-check`` runs every check above, with the base's whole run of the

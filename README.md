@@ -8,28 +8,26 @@ rotated boxes. Kept boxes leave on a valid-only stream in fixed slots that
 depend only on their rank. The block is hardened in ASAP7 at 1.2 GHz as two
 levels: `nms_tile` (seven copies, 64 candidates each) under `ponderosa_nms`.
 
-This is release 1.3 of the block, at commit `7dfe8ce`: release 1.2's
-layouts with one change of function carried by metal alone. The APB
-registers gain a sticky overflow bit in `STATUS[3]` and the metal revision
-in `ID[15:8]` (`ID` reads `0x4E4D_0107`), made by rewiring seven cells of a
-spare cluster in release 1.2's routed top; every base layer, cell, pin and
-the tile are release 1.2's, and only the masks M2 to M6 and V1 to V5
-change. The seven tiles stand in one row along the south edge under a
-spine along the north edge, in a die of 397.740 x 198.720 um (79,039 um2).
-Both releases are signed off: `make signoff` in a clean checkout of that
-commit gave SIGNOFF PASS at `nms_tile` and `ponderosa_nms` (release 1.2)
-and at the ECO's top, `ponderosa_nms_eco` (release 1.3), in both modes at
-every corner, and the project's own checks passed on both
+The release is release 1.3, at commit `7dfe8ce`, and it stays the release
+until release 1.4 is declared. It is release 1.2's layouts with one change
+of function carried by metal alone: the APB registers gain a sticky
+overflow bit in `STATUS[3]` and the register map's revision in `ID[15:8]`
+(`ID` reads `0x4E4D_0107`), made by rewiring seven cells of a spare cluster
+in release 1.2's routed top. The seven tiles stand in one row along the
+south edge under a spine along the north edge, in a die of 397.740 x
+198.720 um (79,039 um2). `make signoff` in a clean checkout of `7dfe8ce`
+gave SIGNOFF PASS at `nms_tile` and `ponderosa_nms` (release 1.2) and at
+the ECO's top, `ponderosa_nms_eco` (release 1.3), in both modes at every
+corner, and the project's own checks passed on both
 (`runs/signoff_06_release_1_3.rst`). Every figure below comes from that run
-unless its row names another. Later commits change records and documents,
-and add the rule of one picture (`make eco-picture`); `make test` shows
-that they build the same layouts (`runs/layout_hashes.txt`,
-`runs/layout_hashes_eco.txt`).
-`doc/release_1.3.rst` sets release 1.3 beside release 1.2, which is commit
-`e71c289` and which the same checkout builds in `build`; the ECO is built
-on it in `build/eco`. `make SPARES=no` builds release 1.1's layouts (commit
-`45a3f0f`) in `build/row`, and `make FLOORPLAN=columns SPARES=no` release
-1.0's (commit `527c33a`) in `build/columns`.
+unless its row names another.
+
+The tree builds one design, the base of release 1.4: release 1.3's function
+written into the RTL, on release 1.2's floorplan, flow and spares. Release
+1.4 will be a new base with the same function, interfaces, round schedule
+and latency table, and at least 15% less power on the sign-off workload.
+Earlier releases are rebuilt from their own commits, each in a clone under
+`build/` (Releases below).
 
 ![Routed top of release 1.3: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_3.png)
 
@@ -41,7 +39,8 @@ whole sign-off of each level in `make signoff` of release 1.3
 `make signoff` runs beside it on the same layouts. The `ponderosa_nms`
 column gives release 1.3's top (the ECO's whole run and own checks) where
 the two releases differ, and release 1.2's top has the figures of
-`doc/release_1.3.rst`.
+`doc/release_1.3.rst`. The make goals in the last column are those of
+commit `7dfe8ce`; the ECO's goals left the tree with the fold.
 
 | target | limit | `nms_tile` | `ponderosa_nms` | run |
 |---|---|---|---|---|
@@ -73,14 +72,33 @@ the two releases differ, and release 1.2's top has the figures of
 | DRC, LVS | clean | 0, pass | 0, pass | release run |
 | hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass; release 1.3's top LEF equal to release 1.2's | `make views-check`, `make eco-views-check` |
 
+## Releases
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | `527c33a` | first release, tiles in columns (`doc/release_1.0.rst`) |
+| 1.1 | `45a3f0f` | the same block in one row under a spine (`doc/release_1.1.rst`) |
+| 1.2 | `e71c289` | spare cells and decap (`doc/release_1.2.rst`) |
+| 1.3 | `7dfe8ce` | overflow seen bit and revision, carried by metal on 1.2 (`doc/release_1.3.rst`) |
+
+A release is rebuilt from a fresh clone of its commit, made inside `build/`
+so that no newer lock stands beside it, for example release 1.3:
+
+    git clone . build/release_1_3
+    cd build/release_1_3
+    git checkout 7dfe8ce
+    make signoff
+
 ## Status
 
 Closed:
 - Specification, reference model, vectors, RTL of both levels, top-level
   testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with one
   change since, the scan entry flops (specification, RTL freeze). Releases
-  1.1 and 1.2 change no RTL, constraint, bench or vector; release 1.3's
-  change of function is a patch of the frozen RTL and bench in `eco/`.
+  1.1 and 1.2 change no RTL, constraint, bench or vector. Release 1.3's
+  change of function was a patch of the frozen RTL and bench, applied by
+  its ECO; the tree now holds it in the RTL and the bench (`7997b9d`), and
+  its four planted faults are the top's configuration's.
 - `nms_tile` and `ponderosa_nms` (release 1.2) and the ECO's top
   `ponderosa_nms_eco` (release 1.3): whole sign-off passes in both modes at
   every corner from a clean checkout (release run), and nothing is pending.
@@ -135,15 +153,13 @@ Open and listed:
   its supply straps, and the top's M6 straps are centred there
   (`runs/signoff_03_row_before_switch.rst`). Power leaves the decap cells
   out: the kit gives them no Liberty view.
-- The ECO's top model reads `apb_prdata[0]` and `apb_prdata[1]`'s setup
+- Release 1.3's top model reads `apb_prdata[0]` and `apb_prdata[1]`'s setup
   14.9 ps short of the routed top (7.0 ps in release 1.2): pessimistic,
   cause not found (`doc/views.rst`).
 - The bench does not test deterministically that a word which
   `LIST_STATUS` skips leaves `STATUS[3]` alone, since at the ports it
   cannot be told from a word taken and replaced between two reads
-  (`doc/verification.rst`). With the spare flop's data input back on its
-  tie, the ECO's equivalence gave no answer in 305 s, so its bad input is a
-  read-data gate's input back on its tie.
+  (`doc/verification.rst`).
 - Mutant survivors at the top change nothing at the ports; two
   `reset_active` faults show only from a random power-up state, which the
   bench does not start from (`doc/verification.rst`).
@@ -165,45 +181,32 @@ layout flow of both levels through detailed routing, the early sign-off of
 both placed levels, the slack, routing, placement and goal checks of both
 routed levels, the equivalence of each level's netlists to the RTL and the
 four-state reset simulation, and compares the layouts with
-`runs/layout_hashes.txt`. It also runs release 1.3's ECO stage on the
-routed top, the ECO's design and bench checks on the patched sources, the
-proof of the ECO's netlist against the patched RTL, and compares the ECO's
-files with `runs/layout_hashes_eco.txt`. Run as CI runs it (`.ci/run` in a
-clean clone with an empty environment), it took 19 minutes on this
-machine at commit `7dfe8ce`, with 30 of 30 of release 1.2's layout files
-and 5 of 5 of the ECO's equal to the release run's.
+`runs/layout_hashes.txt`. CI_FIGURE
 
 To sign off and hand over, from a clean checkout:
 
     make signoff
-    make views-check eco-views-check
+    make views-check
 
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off of both levels (`signoff run --record`, which writes
 `runs/signoff.csv`), with the project's own checks beside it: equivalence,
 four-state reset simulation, the latency table, scan shift simulation of
 both levels, flat timing across the hierarchy and the targets that sign-off
-does not measure. It also writes `runs/layout_hashes.txt`. Then it builds
-release 1.3's ECO to GDS and runs its whole sign-off
-(`signoff/ponderosa_nms_eco.toml`) with the same own checks on the ECO's
-top and patched sources, the mask comparison against release 1.2's GDS,
-and writes `runs/layout_hashes_eco.txt`. On this machine it took
-145 minutes for release 1.3, most of it in the three whole runs.
-`make views` and `make eco-views` write the hand-off views of release 1.2
-into `build/views` and of release 1.3 into `build/eco/views`, and `make
-views-check` and `make eco-views-check` time them against the routed
-layouts and the whole runs (`doc/views.rst`). `make checks-bad` shows each
-of the project's own checks failing on a bad input, the ECO's included.
+does not measure. It also writes `runs/layout_hashes.txt`. `make views`
+writes the hand-off views into `build/views`, and `make views-check` times
+them against the routed layouts and the whole runs (`doc/views.rst`).
+`make checks-bad` shows each of the project's own checks failing on a bad
+input.
 
-`make SPARES=no` builds release 1.1's layouts, without spare cells and
-decap, in `build/row`, and `make FLOORPLAN=columns SPARES=no` release
-1.0's floorplan in `build/columns`; the targets take the same variables.
+The flow keeps two settings from earlier releases: `SPARES=no` leaves out
+the spare cells and decap (build folder `build/row`), and
+`FLOORPLAN=columns` takes release 1.0's floorplan (`build/columns`). With
+today's RTL they build no release; a release is rebuilt from its commit.
 The floorplan and `SPARES` together name the base, and the build folder,
 the layout hash file (`runs/layout_hashes.txt` for the default only), the
-bump list that sign-off reads (`signoff/ponderosa_nms.power.toml` for the
-row floorplan, `signoff/ponderosa_nms.columns.power.toml` for the columns)
-and the bad inputs of `make checks-bad` follow it (`flow/common/config.mk`,
-`Makefile`).
+bump list that sign-off reads and the bad inputs of `make checks-bad`
+follow it (`flow/common/config.mk`, `Makefile`).
 
 The project needs the installed ASAP7 platform, the synthesis, layout,
 simulation and equivalence tools, OpenROAD, OpenSTA, KLayout, Verilator,
