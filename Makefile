@@ -135,6 +135,16 @@ flat-timing: tile-route top-route
 targets: tile-route top-route
 	$(CHECK_MAKE) scripts/targets/targets.mk targets
 
+# POWER REPORTS
+# Sign-off's power of both levels by unit and cell class, the workload's
+# activity on the RTL, and the clock gating of both last netlists, each with
+# its bad input. They report and judge nothing, and they read the build as it
+# stands (POWER_BUILD picks another).
+POWER_GOALS = power-units power-activity gating-figures power-units-bad power-activity-bad gating-figures-bad power-bad
+.PHONY: $(POWER_GOALS)
+$(POWER_GOALS):
+	$(CHECK_MAKE) scripts/power/power.mk $@
+
 # LAYOUT HASHES
 # make signoff writes the hashes of the netlists, DEF, views and GDS that it
 # signed off to runs/layout_hashes.txt, so make test shows that it builds

@@ -326,3 +326,85 @@ that bench's ``STATUS`` read after both resets.
 Release 1.3's own checks of its ECO (equivalence of the ECO's netlist,
 scan, flat timing, the spares used and the masks) are described and run at
 its commit, and left the tree with the ECO.
+
+Power reports
+-------------
+
+Three reports of our own break sign-off's power figure down and show the
+activity of the workload, so that each power change can be measured before
+and after. They report figures and judge none. Their targets are in
+``scripts/power/power.mk``, which the Makefile passes them on to. They read
+the build as it stands, or the build that ``POWER_BUILD`` names, and make
+nothing of the flow, so a missing input fails them.
+
+``make power-units`` reads each level's sign-off run (``TILE_RUN`` and
+``TOP_RUN``, by default the whole runs in ``build/signoff``), that is its
+``power/instances.tsv`` and ``report.json``, together with the level's last
+netlist. It writes one table by unit and one by cell class to
+``build/power/units_LEVEL.txt``. Every instance must match one of the unit
+rules, which the report lists, and the cells whose names the flow has
+stripped of their hierarchy (``_N_`` and ``remap``) are reported as
+unattributed logic. The netlist gives the buffers and inverters on clock
+nets, and it must hold exactly the instances of the table. At the top,
+sign-off counts each ``nms_tile`` at the figure of the tile's own run, and
+each SRAM macro at the fixed ``macro_mw`` of
+``signoff/ponderosa_nms.limits.toml`` beside its Liberty power. The report
+adds both terms, names where they come from and prints sign-off's note of
+the tile figure, which must equal the tile run's ``power_mw`` rounded to
+0.01 mW. The sum must lie within 0.1% of ``power_mw``.
+
+``make power-activity`` elaborates the RTL of the tile and of the top
+(``gatesyn elab --names``) and takes from it every register, every
+``nms_clock_gate`` and the clock and enable pins of every SRAM macro. A
+module that the make file generates is bound into the locked bench and dumps
+these signals while the bench runs ``+test=workload`` whole in poppy, and the
+bench must pass. ``scripts/power/activity.py`` then counts over the whole
+run, from time 0 to ``$finish``:
+
+* the share of cycles in which each stage of tile 0 holds a valid candidate
+  (``cand_valid_q`` and ``valid_pipe``);
+* for every register group of tile 0 and of the top, the share of cycles in
+  which any of its bits changes and the mean share of its bits that change
+  in a cycle. A group is one module's registers of one stage, whose names
+  end in the stage's number, or else one register;
+* the share of cycles in which each clock gate's enable is high at the
+  rising edge of ``clk``;
+* for each port of each SRAM macro, the share of cycles with a rising edge
+  at its clock pin, with a read and with a write.
+
+The report gives the number of cycles and the length of the run. In
+``make power-activity`` on the RTL of commit 7997b9d, the poppy run lasted
+37,068.3 ns (44,500 cycles), while sign-off's Verilator run of the same test
+in release 1.3's whole top run lasted 37,058.3 ns.
+
+``make gating-figures`` reads each level's last netlist (``TILE_LAST``,
+``TOP_LAST`` and ``POWER_BUILD`` pick another) and traces the clock pin of
+every flop and every macro back through buffers and inverters to a clock
+gate's output or a clock port. It reports the number of flops and of clock
+gates, the share of flops behind a gate, and each gate's enable duty from
+``make power-activity``, found by its ``nms_clock_gate`` instance. A clock
+that ends anywhere else fails the report.
+
+``make power-bad`` runs each report once on bad inputs, and passes only if
+every one fails with the expected message. We ran it with ``POWER_BUILD`` at
+release 1.3's build, on the commit that added the reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - seen
+   * - ``power-units-bad``
+     - the tile's ``instances.tsv`` with an instance ``u_stray.cell_0`` that
+       no rule names and a line of three fields
+     - exit 1, both named
+   * - ``power-activity-bad``
+     - a missing dump, the dump cut after 100,000 lines, and a signal list
+       with a register that the dump lacks
+     - exit 1 for each, with the missing file, the end of the cut dump and
+       the missing register named
+   * - ``gating-figures-bad``
+     - the tile's netlist with the clock pin of its first scan flop on
+       ``scan_en``
+     - exit 1, the flop's clock cannot be traced
