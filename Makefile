@@ -140,9 +140,9 @@ targets: tile-route top-route
 # activity on the RTL, and the clock gating of both last netlists, each with
 # its bad input. They report and judge nothing, and they read the build as it
 # stands (POWER_BUILD picks another).
-POWER_GOALS = power-units power-activity gating-figures power-units-bad power-activity-bad gating-figures-bad power-bad
-.PHONY: $(POWER_GOALS)
-$(POWER_GOALS):
+POWER_REPORTS = power-units power-activity gating-figures power-units-bad power-activity-bad gating-figures-bad power-bad
+.PHONY: $(POWER_REPORTS)
+$(POWER_REPORTS):
 	$(CHECK_MAKE) scripts/power/power.mk $@
 
 # LAYOUT HASHES
@@ -185,6 +185,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	! $(LAYOUT_HASHES) --scope route --check $(BUILD)/checks/layout_hashes_bad.txt
 	! python3 flow/top/check_gds.py --gds $(BUILD)/nms_tile/results/6_final.gds \
 	  --def $(BUILD)/ponderosa_nms/results/6_final.def --block nms_tile=$(BUILD)/nms_tile/results/6_final.gds
+	$(CHECK_MAKE) scripts/power/power.mk power-bad
 
 # CI
 # Every check runs even where an earlier one fails, and make still fails at

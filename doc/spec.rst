@@ -531,6 +531,81 @@ Clocks, gating and scan
   from the scan pins at the die's west edge to the first tile's pin edge, so
   the path is split here. They are the only flops that are not scan flops.
 
+Power
+-----
+
+Power is sign-off's figure on the workload run of the top-level testbench
+(``test=workload``, whole run, 44,500 ``clk`` cycles), at the typical
+corner, from each level's routed netlist with extracted wires. The tile is
+measured on tile 0 of that run. The top counts each tile at its own run's
+figure, and each SRAM macro at its Liberty model's power plus the fixed
+figure that the drop limit uses (2.0 mW for the 128x64 and 1.6 mW for the
+64x64). The models charge 1.345 pJ on each rise and fall of every clock pin,
+enabled or not, so the fixed part never moves, while the models' own part
+follows the clock edges at the macro pins: a macro clock that stops in the
+cycles without an access saves it, and fewer reads with the clock running
+save nothing. Decap cells have no Liberty view and are left out. Every
+figure that rests on the SRAM models is an estimate.
+
+The folded base, release 1.3's function in the RTL on release 1.2's flow,
+reads 22.26 mW at the tile and 258.32 mW at the top
+(``runs/power_01_breakdown.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+     - what clocks it
+   * - seven tiles
+     - 155.85
+     - one gate a tile, open in 97.0% of cycles; candidates in 58.4%
+   * - SRAM macros, models' own power
+     - 67.87
+     - the banks' memory gates, open in 97.2% of cycles; reads and writes
+       in 59% or less on each port
+   * - SRAM macros, fixed
+     - 25.20
+     - none
+   * - top's logic outside the macros
+     - 9.40
+     - banks 3.41, clock tree 3.00, the rest 3.00
+
+In the tile, flops take 12.90 mW, the clock tree 3.76 and the other logic
+5.59 mW. About three quarters of a flop's power is paid at every clock edge
+(1.36 uW a flop), loaded or not.
+
+Release 1.4 must read at most 219.63 mW at the top, 38.76 mW less, and at
+most 18.92 mW at the tile. We split the 38.76 mW as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - must give
+     - change
+     - estimate
+   * - seven tiles
+     - 23.38 mW, 3.34 mW each
+     - the pipeline's stages gated by the valid bit of the candidate that
+       loads them, and ``kept_start`` for the kept box's registers
+     - about 5 mW each: 39% of the clock edges of about 7,000 flops and of
+       their branches of the tree
+   * - SRAM clock pins
+     - 15.38 mW
+     - each macro clock pin gated by its own port's access
+     - about 26 mW: 39% to 41% of the 67.87 mW
+   * - top's logic
+     - nothing
+     - registers that hold behind an open gate, where a gate pays (the
+       banks' write buffers)
+     - up to 2 mW
+
+The tile's goal is therefore 18.92 mW, the lower of the two figures. The
+SRAMs' fixed 25.2 mW and leakage (0.5% of the tile, 0.7% of the top) are
+left as they are. A setting that lets synthesis infer gates on the top's
+load enables was estimated at 0.76 mW and is not used.
+
 Sizing
 ------
 

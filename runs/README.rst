@@ -404,6 +404,14 @@ not read.
      - 0
      - 0
      - ``signoff_06_release_1_3.rst``, ``masks_01_release_1_3.rst``
+   * - top 17, the folded base: release 1.3's function in the RTL, on tile 9
+     - final, ``--only power``
+     - +4.2, +7.0
+     - 0
+     -
+     - 0
+     - 0
+     - ``power_01_breakdown.rst``
 
 Hosts and threads
 -----------------

@@ -141,6 +141,14 @@ Closed:
   runs (`make views-check`, `doc/views.rst`).
 
 Open and listed:
+- Release 1.4's power: at most 219.63 mW at the top and 18.92 mW at the
+  tile on the sign-off workload, against the folded base's 258.32 and
+  22.26 mW. The breakdown (`runs/power_01_breakdown.rst`) and the split
+  between the tiles and the SRAM clocks (specification, Power) are made;
+  no power change is in the tree yet.
+- On the folded base, the top's flow reads setup +4.2 ps after routing on
+  `s_axis_tlast` to `s_axis_tready` (release 1.3: +46.5 ps in sign-off),
+  a change of the top's synthesis; no whole sign-off run was made on it.
 - The top's Liberty model reads the `pclk` ports' hold up to 15.0 ps
   (`apb_prdata[8]`, slow) and `apb_prdata[1]`'s setup 7.0 ps short of the
   routed top, and the tile's model `kept_start`'s hold 7.4 ps short:
@@ -181,7 +189,9 @@ layout flow of both levels through detailed routing, the early sign-off of
 both placed levels, the slack, routing, placement and goal checks of both
 routed levels, the equivalence of each level's netlists to the RTL and the
 four-state reset simulation, and compares the layouts with
-`runs/layout_hashes.txt`. CI_FIGURE
+`runs/layout_hashes.txt`. Run as CI runs it (`.ci/run` in a clean clone
+with an empty environment), it took 25 minutes on this machine at commit
+`3497991`, with 30 of 30 layout files equal to the folded base's build.
 
 To sign off and hand over, from a clean checkout:
 
