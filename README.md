@@ -155,9 +155,9 @@ Open and listed:
   pessimistic, cause not found (`doc/views.rst`). The models' power was not
   compared.
 - Static drop, power and every path through an SRAM are estimates: the SRAM
-  macros count with the specification's fixed power, their timing views are
-  typical only, and they have no layout, so their cells in the GDS are
-  empty. Sign-off's drop model draws each tile's current at the middle of
+  macros count with their models' clock-pin energy and the specification's
+  fixed power, their timing views are typical only, and they have no
+  layout, so their cells in the GDS are empty. Sign-off's drop model draws each tile's current at the middle of
   its supply straps, and the top's M6 straps are centred there
   (`runs/signoff_03_row_before_switch.rst`). Power leaves the decap cells
   out: the kit gives them no Liberty view.
