@@ -27,6 +27,7 @@ module ponderosa_nms
 
   // Resets
   logic                             core_reset_n;
+  logic                             port_reset_n;
   logic                             core_reset_active;
   logic                             apb_reset_n;
 
@@ -102,24 +103,27 @@ module ponderosa_nms
   nms_reset_sync #(
     .STAGES (3)
   ) u_core_reset (
-    .clk          (clk),
-    .reset_in_n   (rst_n),
-    .reset_out_n  (core_reset_n),
-    .reset_active (core_reset_active)
+    .clk           (clk),
+    .reset_in_n    (rst_n),
+    .reset_out_n   (core_reset_n),
+    .reset_early_n (port_reset_n),
+    .reset_active  (core_reset_active)
   );
 
   nms_reset_sync #(
     .STAGES (0)
   ) u_apb_reset (
-    .clk          (pclk),
-    .reset_in_n   (presetn),
-    .reset_out_n  (apb_reset_n),
-    .reset_active ()
+    .clk           (pclk),
+    .reset_in_n    (presetn),
+    .reset_out_n   (apb_reset_n),
+    .reset_early_n (),
+    .reset_active  ()
   );
 
   // APB REGISTERS
   nms_apb u_apb (
     .pclk               (pclk),
+    .presetn_pin        (presetn),
     .preset_n           (apb_reset_n),
     .clk                (clk),
     .rst_n              (core_reset_n),
@@ -145,6 +149,7 @@ module ponderosa_nms
   nms_loader u_loader (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .ready_rst_n    (port_reset_n),
     .reset_active   (core_reset_active),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
@@ -309,9 +314,11 @@ module ponderosa_nms
   );
 
   // OUTPUT
+  // The port registers take the reset a stage ahead of the core, so that the
+  // port reads 0 from the fifth cycle after rst_n is first sampled low.
   nms_output u_output (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n),
     .kept_start   (kept_start),
     .kept_box     (kept_box),
     .kept_score   (winner_score),

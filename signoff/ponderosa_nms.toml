@@ -59,7 +59,13 @@ reason = "registers are 32-bit words, so the two low address bits are not decode
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into a two-flop synchronizer on its own clock (nms_reset_sync)"
+reason = "asynchronous reset pins, each into a two-flop synchronizer on its own clock (nms_reset_sync); presetn also into the core's view of the APB side's reset, a two-flop synchronizer on clk (u_apb.u_apb_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.u_sync.q"]
+to = ["u_apb.u_apb_reset_sync.first_stage"]
+reason = "release of the APB side's synchronized reset, pclk to clk, so that the core takes no copy or snapshot until the APB side is out of reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,6 +3,7 @@ module nms_apb
   import nms_pkg::*;
 (
   input  logic        pclk,
+  input  logic        presetn_pin,       // the pin, before its synchronizer
   input  logic        preset_n,
   input  logic        clk,
   input  logic        rst_n,
@@ -80,6 +81,9 @@ module nms_apb
   logic                     overflow_seen;     // a taken word had overflow since the last STATUS read
 
   // Core clock domain
+  logic                     presetn_synced;
+  logic                     apb_released_synced;
+  logic                     apb_up;
   logic                     copy_request_synced;
   logic                     config_ack;
   logic                     config_armed;
@@ -202,6 +206,23 @@ module nms_apb
     end
   end
 
+  // APB RESET, CORE SIDE
+  // For two pclk edges after presetn falls, the pclk side still starts copies
+  // and captures snapshots from the state that its reset is about to clear.
+  // The core sees the pin through a synchronizer of its own, which is far
+  // quicker, and the pclk side's release through another, and takes no copy
+  // and sends no snapshot between the two.
+  nms_sync #(
+    .WIDTH(2)
+  ) u_apb_reset_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d({presetn_pin, preset_n}),
+    .q({presetn_synced, apb_released_synced})
+  );
+
+  assign apb_up = presetn_synced && apb_released_synced;
+
   // CONFIGURATION COPY, CORE SIDE
   // After rst_n alone the core acknowledges without taking a request raised
   // before its reset, and configuration needed then calls for a fresh copy.
@@ -212,7 +233,7 @@ module nms_apb
     .q(copy_request_synced)
   );
 
-  assign config_capture = copy_request_synced && !config_ack && config_armed;
+  assign config_capture = copy_request_synced && !config_ack && config_armed && apb_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,7 +245,7 @@ module nms_apb
       core_cfg_valid <= 1'b0;
     end else begin
       config_ack <= copy_request_synced;
-      config_armed <= config_armed || !copy_request_synced;
+      config_armed <= apb_up && (config_armed || !copy_request_synced);
       if (config_capture) begin
         core_thr <= shadow_thresh;
         core_k <= shadow_decay;
@@ -281,7 +302,7 @@ module nms_apb
     .q(status_ack_synced)
   );
 
-  assign status_start = snapshot_waiting && !status_request && !status_ack_synced && status_enable;
+  assign status_start = snapshot_waiting && !status_request && !status_ack_synced && status_enable && apb_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,7 +314,7 @@ module nms_apb
         status_request <= 1'b1;
       else if (status_ack_synced)
         status_request <= 1'b0;
-      snapshot_waiting <= list_end || (snapshot_waiting && !status_start);
+      snapshot_waiting <= apb_up && (list_end || (snapshot_waiting && !status_start));
       status_enable <= status_enable || (core_cfg_valid && !copy_request_synced);
     end
   end

@@ -4,6 +4,7 @@ module nms_loader
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          ready_rst_n,
   input  logic                          reset_active,
   input  logic                          scan_en,
 
@@ -294,8 +295,10 @@ module nms_loader
   assign list_boundary = (beat_valid & beat_last) | (accept & s_axis_tlast);
   assign start_ok = (pending[0] == 2'd0) & (pending[1] == 2'd0);
 
+  // ready_q takes the reset a cycle ahead of the loader, so that no beat is
+  // accepted at the edge where the loader's flops take it.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!ready_rst_n)
       ready_q <= 1'b0;
     else
       ready_q <= core_cfg_valid & window_ok & (~list_boundary | start_ok);

@@ -5,6 +5,7 @@ module nms_reset_sync #(
   input  logic clk,
   input  logic reset_in_n,
   output logic reset_out_n,
+  output logic reset_early_n,   // one pipeline stage ahead, for port registers
   output logic reset_active
 );
 
@@ -22,6 +23,7 @@ module nms_reset_sync #(
   // metastable and must feed nothing but the second.
   if (STAGES == 0) begin : g_direct
     assign reset_out_n = synced_n;
+    assign reset_early_n = synced_n;
     assign reset_active = !synced_n;
   end else begin : g_pipeline
     logic [STAGES-1:0] pipeline_n;
@@ -34,6 +36,11 @@ module nms_reset_sync #(
     end
 
     assign reset_out_n = pipeline_n[STAGES-1];
+    if (STAGES > 1) begin : g_early
+      assign reset_early_n = pipeline_n[STAGES-2];
+    end else begin : g_first
+      assign reset_early_n = synced_n;
+    end
     assign reset_active = !(synced_n && &pipeline_n);
   end
 
