@@ -1,0 +1,1114 @@
+`timescale 1ns/1ps
+
+// Reset cases of ponderosa_nms at their minimum lengths, one case a run, judged at the ports.
+module nms_resets_tb;
+  import nms_pkg::*;
+
+  localparam int CLK_PS = 833;
+  localparam int PCLK_PS = 10000;
+  localparam real PCLK_NS = 10.0;
+  localparam int CORE_RESET_CYCLES = 9;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int FIFTH = 5;                 // edges from c0 to a quiet core port
+  localparam int REACH = 8;                 // the same with a margin, where that edge is not under test
+  localparam int TABLE_A = 12;              // the interface's latency table
+  localparam int TABLE_L = 106;
+  localparam int CAPACITY = 64 * NUM_TILES;
+  localparam int READY_LIMIT = 1000;        // clk cycles
+  localparam int POLL_LIMIT = 40;
+  localparam real STATUS_WAIT_NS = 250.0;   // a list status word has landed by then
+
+  localparam bit [11:0] ADDR_THRESH = 12'h000;
+  localparam bit [11:0] ADDR_DECAY = 12'h004;
+  localparam bit [11:0] ADDR_LIMIT = 12'h008;
+  localparam bit [11:0] ADDR_STATUS = 12'h00C;
+  localparam bit [11:0] ADDR_LIST_STATUS = 12'h010;
+
+  localparam bit [15:0] RESET_THRESH = 16'h0000;
+  localparam bit [7:0] RESET_DECAY = 8'h20;
+  localparam bit [9:0] RESET_LIMIT = 10'h100;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic [BOX_BITS+SCORE_BITS-1:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+  wire m_kept_valid;
+  wire [TAG_BITS+RANK_BITS+SCORE_BITS+BOX_BITS-1:0] m_kept_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  wire [TOP_CHAINS-1:0] scan_out;
+
+  ponderosa_nms dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_kept_valid(m_kept_valid),
+    .m_kept_data(m_kept_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // LISTS
+  class reset_list;
+    string name;
+    bit [79:0] beats[$];
+    bit [95:0] kept[$];          // expected words in rank order, tag 0
+    int count;
+    bit overflow;
+    string config_name;          // configuration it is expected to run with
+    bit accepted;
+    int first_cycle;
+    real first_time;
+    int last_cycle;
+    int end_cycle;
+    int kept_seen;               // words on the port with this list's tag
+    int kept_right;              // of them, the expected word at its tabled cycle
+
+    function new(string name);
+      this.name = name;
+      first_cycle = -1;
+      last_cycle = -1;
+      end_cycle = -1;
+    endfunction
+
+    // With no two boxes overlapping every survivor keeps its input score,
+    // so rank order is score order.
+    function void expect_under(bit [15:0] thresh, bit [9:0] limit);
+      bit [79:0] survivors[$];
+      int best;
+
+      kept.delete();
+      overflow = 0;
+      foreach (beats[i])
+        if (beats[i][79:64] >= thresh) begin
+          if (survivors.size() < CAPACITY)
+            survivors.push_back(beats[i]);
+          else
+            overflow = 1;
+        end
+      while (kept.size() < limit && survivors.size() != 0) begin
+        best = 0;
+        foreach (survivors[i])
+          if (survivors[i][79:64] > survivors[best][79:64])
+            best = i;
+        kept.push_back({6'd0, 10'(kept.size()), survivors[best]});
+        survivors.delete(best);
+      end
+      count = kept.size();
+    endfunction
+  endclass
+
+  // Box n lies on its own point of a 400-unit (8 m) grid, and the boxes are
+  // 40 by 20 cm, so no two overlap.
+  function automatic bit [63:0] grid_box(int index);
+    bit [13:0] x;
+    bit [13:0] y;
+    x = 14'(-8000 + (index % 40) * 400);
+    y = 14'(-6000 + (index / 40) * 400);
+    return {4'(index % 16), 12'((index * 37) % 4096), 10'd20, 10'd10, y, x};
+  endfunction
+
+  function automatic reset_list make_list(string name, int size, bit [15:0] top_score, bit [15:0] step);
+    reset_list list;
+    list = new(name);
+    for (int i = 0; i < size; i++)
+      list.beats.push_back({16'(top_score - i * step), grid_box(i)});
+    return list;
+  endfunction
+
+  // RUN STATE
+  string test_name;
+  string case_label;
+  string first_error;
+  string verdicts;
+  string notes;
+  int errors;
+  real watchdog_ns;
+  int pclk_phase_ps;
+  int cycle;                     // number of the last clk edge
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 20)
+      $error("RESETS at %0.3f ns, clk edge %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // A failure that goes into the case line
+  function automatic void verdict(string message);
+    fail(message);
+    verdicts = verdicts == "" ? message : {verdicts, "; ", message};
+  endfunction
+
+  function automatic void note(string text);
+    notes = notes == "" ? text : {notes, "; ", text};
+  endfunction
+
+  task automatic finish_case();
+    if (errors == 0)
+      $display("RESETS CASE %s %s PASS: %s", test_name, case_label, notes);
+    else begin
+      $display("RESETS CASE %s %s FAIL: %s (%0d errors); %s", test_name, case_label,
+               verdicts == "" ? first_error : verdicts, errors, notes);
+      $error("RESETS CASE %s %s FAIL", test_name, case_label);
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #((CLK_PS - CLK_PS / 2) / 1000.0);
+      clk = 1'b1;
+      #((CLK_PS / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    real phase_ns;
+    pclk = 1'b0;
+    if (!$value$plusargs("pclk_phase_ns=%f", phase_ns))
+      phase_ns = 3.7;
+    pclk_phase_ps = int'(phase_ns * 1000.0 + 0.5);
+    #(pclk_phase_ps / 1000.0);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Time of clk edge c, the first edge being 1
+  function automatic real cycle_time(int c);
+    return ((CLK_PS - CLK_PS / 2) + longint'(c - 1) * CLK_PS) / 1000.0;
+  endfunction
+
+  function automatic longint clk_margin_ps(longint at);
+    longint phase;
+    phase = (at - (CLK_PS - CLK_PS / 2)) % CLK_PS;
+    if (phase < 0)
+      phase += CLK_PS;
+    return phase < CLK_PS - phase ? phase : CLK_PS - phase;
+  endfunction
+
+  function automatic longint pclk_margin_ps(longint at);
+    longint phase;
+    phase = (at - pclk_phase_ps) % PCLK_PS;
+    if (phase < 0)
+      phase += PCLK_PS;
+    return phase < PCLK_PS - phase ? phase : PCLK_PS - phase;
+  endfunction
+
+  // STREAM STATE
+  reset_list send_queue[$];
+  reset_list current;
+  int beat_index;
+  bit offering;
+  bit [15:0] core_thresh;        // configuration the next list is expected to run with
+  bit [9:0] core_limit;
+  string core_config_name;
+
+  event sampled;
+  bit judge;                     // ports are judged from the first reset on
+  bit core_reset_seen;
+  bit core_in_reset;
+  int core_low_cycle;            // c0, the first edge that samples rst_n low
+  int quiet_after;               // edges from c0 to a quiet core port
+  bit await_ready;
+  int ready_cycle;
+  int tags_accepted;
+  reset_list tag_lists[64];
+  logic last_ready;              // as sampled at the last edge
+  logic last_valid;
+
+  int expect_cycle[$];
+  bit [95:0] expect_word[$];
+  reset_list expect_list[$];
+  int accept_cycles[$];
+  int kept_cycles[$];
+
+  // Quiet port from c0 + quiet_after to tready's rise
+  int quiet_ready;
+  int quiet_valid;
+  int quiet_data;
+  int quiet_accepts;
+  int quiet_first;
+
+  function automatic void core_reset_fall(int c);
+    core_in_reset = 1;
+    core_reset_seen = 1;
+    core_low_cycle = c;
+    tags_accepted = 0;
+    quiet_ready = 0;
+    quiet_valid = 0;
+    quiet_data = 0;
+    quiet_accepts = 0;
+    quiet_first = -1;
+    for (int i = expect_cycle.size() - 1; i >= 0; i--)
+      if (expect_cycle[i] >= c + quiet_after) begin
+        expect_cycle.delete(i);
+        expect_word.delete(i);
+        expect_list.delete(i);
+      end
+  endfunction
+
+  function automatic void quiet_fault(int c);
+    if (quiet_first < 0)
+      quiet_first = c - core_low_cycle;
+  endfunction
+
+  function automatic void list_taken(reset_list list, int c);
+    int tag;
+
+    tag = tags_accepted % 64;
+    tags_accepted++;
+    list.expect_under(core_thresh, core_limit);
+    list.config_name = core_config_name;
+    list.accepted = 1;
+    list.last_cycle = c;
+    list.end_cycle = c + TABLE_A + list.count * TABLE_L;
+    tag_lists[tag] = list;
+    foreach (list.kept[r]) begin
+      expect_cycle.push_back(c + TABLE_A + r * TABLE_L);
+      expect_word.push_back({6'(tag), list.kept[r][89:0]});
+      expect_list.push_back(list);
+    end
+  endfunction
+
+  // STREAM MONITOR
+  // Outputs are sampled at the rising edge, before the registers behind
+  // them load. Beats taken while rst_n is on its way to the ports are lost
+  // with the reset, so they are offered again.
+  always @(posedge clk) begin
+    logic ready;
+    logic valid;
+    logic [95:0] data;
+    bit taken;
+    bit in_reach;
+    bit quiet;
+
+    cycle++;
+    ready = s_axis_tready;
+    valid = m_kept_valid;
+    data = m_kept_data;
+    last_ready = ready;
+    last_valid = valid;
+
+    if (rst_n === 1'b0 && !core_in_reset)
+      core_reset_fall(cycle);
+    if (rst_n === 1'b1 && core_in_reset) begin
+      core_in_reset = 0;
+      await_ready = 1;
+    end
+    if (core_reset_seen && !judge && cycle >= core_low_cycle + quiet_after)
+      judge = 1;
+
+    in_reach = core_reset_seen && cycle < core_low_cycle + quiet_after;
+    quiet = core_reset_seen && !in_reach && (core_in_reset || await_ready);
+    if (quiet && !core_in_reset && ready === 1'b1) begin
+      await_ready = 0;
+      ready_cycle = cycle;
+      quiet = 0;
+    end
+
+    // Beats
+    taken = 0;
+    if (judge && !in_reach) begin
+      if (ready !== 1'b0 && ready !== 1'b1) begin
+        fail($sformatf("s_axis_tready is %b", ready));
+        if (quiet) begin
+          quiet_ready++;
+          quiet_fault(cycle);
+        end
+      end
+      else if (quiet && ready === 1'b1) begin
+        fail($sformatf("s_axis_tready high at c0 + %0d", cycle - core_low_cycle));
+        quiet_ready++;
+        quiet_fault(cycle);
+      end
+      taken = offering && current != null && s_axis_tvalid === 1'b1 && ready === 1'b1;
+    end
+    if (taken) begin
+      accept_cycles.push_back(cycle);
+      if (quiet)
+        quiet_accepts++;
+      if (beat_index == 0) begin
+        current.first_cycle = cycle;
+        current.first_time = $realtime;
+      end
+      if (beat_index == current.beats.size() - 1) begin
+        list_taken(current, cycle);
+        current = null;
+      end
+      else
+        beat_index++;
+    end
+
+    // Kept boxes
+    if (valid === 1'b1)
+      kept_cycles.push_back(cycle);
+    if (valid === 1'b1 && !$isunknown(data) && tag_lists[data[95:90]] != null)
+      tag_lists[data[95:90]].kept_seen++;
+    while (expect_cycle.size() != 0 && expect_cycle[0] < cycle) begin
+      void'(expect_cycle.pop_front());
+      void'(expect_word.pop_front());
+      void'(expect_list.pop_front());
+    end
+    if (judge) begin
+      if (valid !== 1'b0 && valid !== 1'b1) begin
+        fail($sformatf("m_kept_valid is %b", valid));
+        if (quiet) begin
+          quiet_valid++;
+          quiet_fault(cycle);
+        end
+      end
+      else if (expect_cycle.size() != 0 && expect_cycle[0] == cycle) begin
+        if (valid !== 1'b1) begin
+          if (!in_reach)
+            fail($sformatf("%s rank %0d missing at edge %0d", expect_list[0].name, expect_word[0][89:80], cycle));
+        end
+        else if (data !== expect_word[0])
+          fail($sformatf("%s rank %0d: saw %024x, expected %024x", expect_list[0].name, expect_word[0][89:80], data, expect_word[0]));
+        else
+          expect_list[0].kept_right++;
+      end
+      else if (valid === 1'b1) begin
+        fail($sformatf("kept word %024x at edge %0d, none due", data, cycle));
+        if (quiet) begin
+          quiet_valid++;
+          quiet_fault(cycle);
+        end
+      end
+      if (valid !== 1'b1 && data !== '0) begin
+        fail($sformatf("m_kept_data %024x with m_kept_valid low at edge %0d", data, cycle));
+        if (quiet) begin
+          quiet_data++;
+          quiet_fault(cycle);
+        end
+      end
+      else if (quiet && data !== '0) begin
+        quiet_data++;
+        quiet_fault(cycle);
+      end
+    end
+    -> sampled;
+  end
+
+  // STREAM DRIVER
+  // Inputs change at the falling edge, or where a test starts a list.
+  function automatic void stream_drive();
+    if (current == null && offering && send_queue.size() != 0) begin
+      current = send_queue.pop_front();
+      beat_index = 0;
+    end
+    if (offering && current != null) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = current.beats[beat_index];
+      s_axis_tlast = beat_index == current.beats.size() - 1;
+    end
+    else begin
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = '0;
+      s_axis_tlast = 1'b0;
+    end
+  endfunction
+
+  always @(negedge clk)
+    stream_drive();
+
+  task automatic wait_edges(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic wait_cycle(int c);
+    while (cycle < c)
+      @(sampled);
+  endtask
+
+  task automatic wait_ready(string after);
+    int limit;
+    limit = cycle + READY_LIMIT;
+    while ((await_ready || core_in_reset) && cycle < limit)
+      @(sampled);
+    if (await_ready || core_in_reset) begin
+      verdict($sformatf("s_axis_tready did not rise within %0d clk cycles after %s", READY_LIMIT, after));
+      finish_case();
+    end
+  endtask
+
+  task automatic wait_taken(reset_list list);
+    int limit;
+    limit = cycle + READY_LIMIT + 4 * list.beats.size();
+    while (!list.accepted && cycle < limit)
+      @(sampled);
+    if (!list.accepted) begin
+      verdict($sformatf("%s not taken by edge %0d", list.name, cycle));
+      finish_case();
+    end
+  endtask
+
+  task automatic wait_end(reset_list list);
+    wait_cycle(list.end_cycle + 1);
+  endtask
+
+  function automatic string kept_note(reset_list list);
+    return $sformatf("%s: %0d of %0d boxes kept, %0d of them as expected, %0d expected under %s",
+                     list.name, list.kept_seen, list.beats.size(), list.kept_right, list.count, list.config_name);
+  endfunction
+
+  function automatic void judge_kept(reset_list list);
+    if (list.kept_seen != list.count || list.kept_right != list.count)
+      verdict(kept_note(list));
+    else
+      note(kept_note(list));
+  endfunction
+
+  function automatic void expect_config(bit [15:0] thresh, bit [9:0] limit, string name);
+    core_thresh = thresh;
+    core_limit = limit;
+    core_config_name = name;
+  endfunction
+
+  // APB AGENT
+  // Requests are served in order, back to back when the next one is queued
+  // by the time the one before completes.
+  bit apb_queue_write[$];
+  bit [11:0] apb_queue_addr[$];
+  bit [31:0] apb_queue_data[$];
+  int apb_phase;                 // 0 idle, 1 setup, 2 access, 3 completed
+  int apb_issued;
+  int apb_completed;
+  bit [31:0] apb_rdata[int];
+  real apb_done_time[int];
+
+  always @(negedge pclk) begin
+    if (apb_phase == 1) begin
+      apb_penable = 1'b1;
+      apb_phase = 2;
+    end
+    else if (apb_phase != 2) begin
+      if (apb_queue_addr.size() != 0) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_queue_write.pop_front();
+        apb_paddr = apb_queue_addr.pop_front();
+        apb_pwdata = apb_queue_data.pop_front();
+        apb_phase = 1;
+      end
+      else begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = '0;
+        apb_pwdata = '0;
+        apb_phase = 0;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (apb_phase == 2) begin
+      if (apb_pready === 1'b1) begin
+        apb_rdata[apb_completed] = apb_prdata;
+        apb_done_time[apb_completed] = $realtime;
+        if ($isunknown(apb_prdata) && !apb_pwrite)
+          fail($sformatf("apb_prdata is %h in the read of %03x", apb_prdata, apb_paddr));
+        if (apb_pslverr !== 1'b0)
+          fail($sformatf("apb_pslverr is %b on %03x", apb_pslverr, apb_paddr));
+        apb_completed++;
+        apb_phase = 3;
+      end
+      else if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready is %b", apb_pready));
+    end
+  end
+
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output real done_time);
+    int id;
+    id = apb_issued;
+    apb_issued++;
+    apb_queue_write.push_back(write);
+    apb_queue_addr.push_back(addr);
+    apb_queue_data.push_back(wdata);
+    wait (apb_completed > id);
+    rdata = apb_rdata[id];
+    done_time = apb_done_time[id];
+  endtask
+
+  real last_write_time;
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    apb_access(1, addr, data, rdata, last_write_time);
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    real done_time;
+    apb_access(0, addr, 32'h0, data, done_time);
+  endtask
+
+  task automatic expect_read(bit [11:0] addr, bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      verdict($sformatf("%s read %08x, %08x expected", what, data, value));
+  endtask
+
+  // A written value is sure to apply from 10 pclk cycles after the write
+  task automatic settle();
+    if (last_write_time + 10.0 * PCLK_NS > $realtime)
+      #(last_write_time + 10.0 * PCLK_NS - $realtime);
+  endtask
+
+  task automatic wait_configured();
+    bit [31:0] data;
+    for (int i = 0; i < POLL_LIMIT; i++) begin
+      reg_read(ADDR_STATUS, data);
+      if (data[2:1] == 2'b01)
+        return;
+    end
+    verdict($sformatf("STATUS read %08x after %0d reads, configured 1 and copy pending 0 expected", data, POLL_LIMIT));
+    finish_case();
+  endtask
+
+  task automatic configure(bit [15:0] thresh, bit [7:0] decay, bit [9:0] limit);
+    reg_write(ADDR_THRESH, {16'h0, thresh});
+    reg_write(ADDR_DECAY, {24'h0, decay});
+    reg_write(ADDR_LIMIT, {22'h0, limit});
+    wait_configured();
+    settle();
+    expect_config(thresh, limit, "the written values");
+  endtask
+
+  // RESETS
+  // A pulse starts where the caller stands, between edges of its clock, and
+  // is sampled low by exactly `length` edges.
+  real apb_low_time;
+  real apb_high_time;            // first pclk edge that samples presetn high again
+
+  task automatic rst_n_pulse(int length, int quiet);
+    quiet_after = quiet;
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic presetn_pulse(int length);
+    presetn = 1'b0;
+    apb_low_time = $realtime;
+    repeat (length) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    apb_high_time = $realtime;
+  endtask
+
+  // Both resets from time 0, presetn released first, so the core takes a
+  // copy of the reset values.
+  task automatic power_up();
+    quiet_after = REACH;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready("the power-up resets");
+    expect_config(RESET_THRESH, RESET_LIMIT, "the reset values");
+  endtask
+
+  // The list's status word and the registers, once its word has landed
+  task automatic check_after_list(reset_list list);
+    wait_end(list);
+    #(STATUS_WAIT_NS);
+    judge_kept(list);
+    expect_read(ADDR_LIST_STATUS, {list.overflow, 5'd0, 10'(list.count), 16'd1}, "LIST_STATUS");
+    expect_read(ADDR_STATUS, 32'h0000_0002, "STATUS");
+    expect_read(ADDR_THRESH, {16'h0, RESET_THRESH}, "THRESH");
+    expect_read(ADDR_DECAY, {24'h0, RESET_DECAY}, "DECAY");
+    expect_read(ADDR_LIMIT, {22'h0, RESET_LIMIT}, "KEPT_LIMIT");
+  endtask
+
+  // POWER-UP OVERLAP
+  // rst_n falls at clk's fifth falling edge, and presetn +offset_ns before
+  // it (after it when negative). The list is offered from c0 and its scores
+  // span the whole range, so any other threshold drops some of them.
+  task automatic test_power_up_overlap();
+    reset_list list;
+    real offset_ns;
+    longint core_fall;
+    longint apb_fall;
+    longint first_fall;
+
+    watchdog_ns = 6000.0;
+    if (!$value$plusargs("offset_ns=%f", offset_ns))
+      offset_ns = 0.4;
+    list = make_list("list of 24", 24, 16'hF000, 16'h0A00);
+    send_queue.push_back(list);
+
+    core_fall = 5 * CLK_PS;
+    apb_fall = core_fall - longint'(offset_ns * 1000.0 + (offset_ns < 0.0 ? -0.5 : 0.5));
+    first_fall = apb_fall < core_fall ? apb_fall : core_fall;
+    if (offset_ns <= -CLK_PS / 1000.0 || offset_ns >= CLK_PS / 1000.0)
+      verdict($sformatf("case: offset %0.3f ns is not within one clk cycle", offset_ns));
+    if (pclk_margin_ps(apb_fall) < 50)
+      verdict($sformatf("case: presetn falls %0d ps from a pclk edge", pclk_margin_ps(apb_fall)));
+    if (errors != 0)
+      finish_case();
+    note($sformatf("presetn falls at %0.3f ns, rst_n at %0.3f ns, first pclk edge at %0.3f ns",
+                   apb_fall / 1000.0, core_fall / 1000.0, pclk_phase_ps / 1000.0));
+
+    #((first_fall - now_ps()) / 1000.0);
+    fork
+      begin
+        #((core_fall - first_fall) / 1000.0);
+        offering = 1;
+        stream_drive();
+        rst_n_pulse(CORE_RESET_CYCLES, REACH);
+      end
+      begin
+        #((apb_fall - first_fall) / 1000.0);
+        presetn_pulse(APB_RESET_CYCLES);
+      end
+    join
+
+    wait_ready("both resets");
+    wait_taken(list);
+    note($sformatf("first beat taken %0.1f ns after the first fall", list.first_time - first_fall / 1000.0));
+    check_after_list(list);
+  endtask
+
+  // IN-OPERATION OVERLAP
+  // rst_n falls so that a pclk edge lies +edge_ns after it, and presetn
+  // falls +offset_ns after it.
+  task automatic test_in_operation_overlap();
+    reset_list list;
+    real edge_ns;
+    real offset_ns;
+    int written_thresh;
+    int written_decay;
+    int written_limit;
+    longint next_edge;
+    longint core_fall;
+    longint margin;
+    longint edge_after;
+
+    watchdog_ns = 8000.0;
+    if (!$value$plusargs("edge_ns=%f", edge_ns))
+      edge_ns = 6.0;
+    if (!$value$plusargs("offset_ns=%f", offset_ns))
+      offset_ns = 7.0;
+    if (!$value$plusargs("thresh=%h", written_thresh))
+      written_thresh = 16'h8000;
+    if (!$value$plusargs("decay=%h", written_decay))
+      written_decay = 8'h05;
+    if (!$value$plusargs("limit=%d", written_limit))
+      written_limit = 2;
+
+    // Four scores above the written threshold and four below, in turn
+    list = new("list of 8");
+    for (int i = 0; i < 8; i++)
+      list.beats.push_back({i % 2 == 0 ? 16'(16'hF000 - i * 16'h0800) : 16'(16'h6000 - i * 16'h0800), grid_box(i)});
+
+    power_up();
+    configure(16'(written_thresh), 8'(written_decay), 10'(written_limit));
+    note($sformatf("written THRESH %04x DECAY %02x KEPT_LIMIT %0d", 16'(written_thresh), 8'(written_decay), written_limit));
+
+    // rst_n's fall is moved clear of the clk edges
+    @(posedge pclk);
+    next_edge = now_ps() + PCLK_PS;
+    core_fall = next_edge - longint'(edge_ns * 1000.0 + 0.5);
+    margin = clk_margin_ps(core_fall);
+    if (margin < 120) begin
+      if ((core_fall - (CLK_PS - CLK_PS / 2)) % CLK_PS < CLK_PS / 2)
+        core_fall += 120 - margin;
+      else
+        core_fall -= 120 - margin;
+    end
+    edge_after = next_edge - core_fall;
+    if (edge_after < 5800 || real'(edge_after) > offset_ns * 1000.0 - 100.0 || offset_ns > 7.5)
+      verdict($sformatf("case: pclk edge %0.3f ns and presetn %0.3f ns after rst_n falls, outside the window",
+                        edge_after / 1000.0, offset_ns));
+    if (errors != 0)
+      finish_case();
+    note($sformatf("pclk edge %0.3f ns and presetn %0.3f ns after rst_n falls", edge_after / 1000.0, offset_ns));
+
+    #((core_fall - now_ps()) / 1000.0);
+    fork
+      rst_n_pulse(CORE_RESET_CYCLES, REACH);
+      begin
+        #(offset_ns);
+        presetn_pulse(APB_RESET_CYCLES);
+      end
+      begin
+        // The list waits from the last edge of rst_n at the port
+        wait_edges(REACH);
+        @(negedge clk);
+        expect_config(RESET_THRESH, RESET_LIMIT, "the reset values");
+        send_queue.push_back(list);
+        offering = 1;
+        stream_drive();
+      end
+    join
+
+    wait_ready("both resets");
+    wait_taken(list);
+    note($sformatf("first beat taken %0.1f ns after rst_n falls", list.first_time - core_fall / 1000.0));
+    check_after_list(list);
+  endtask
+
+  // LIST STATUS AFTER PRESETN
+  // Two lists end inside a 200-cycle presetn, and LIST_STATUS must read 0
+  // from the first access after it until a list ends after it.
+  task automatic test_list_status_presetn();
+    localparam int LONG_RESET = 200;
+    localparam int READ_CYCLES = 100;
+    reset_list first;
+    reset_list second;
+    reset_list third;
+    bit [31:0] data;
+    bit [31:0] first_data;
+    real first_done;
+    bit first_read;
+    bit [31:0] third_word;
+    real done_time;
+    int reads;
+    int nonzero;
+    int overflow_ones;
+    string seen;
+
+    watchdog_ns = 12000.0;
+    first = make_list("first list", 3, 16'hE000, 16'h1000);
+    second = make_list("second list", 3, 16'hD000, 16'h1000);
+    // More than 64 x NUM_TILES survivors, so this one overflows
+    third = make_list("third list", CAPACITY + 2, 16'hFF00, 16'h0010);
+    third_word = {1'b1, 5'd0, 10'd2, 16'd3};
+
+    power_up();
+    configure(RESET_THRESH, RESET_DECAY, 10'd2);
+    send_queue.push_back(first);
+    send_queue.push_back(second);
+    offering = 1;
+    wait_taken(first);
+    wait_edges(20);
+    @(negedge pclk);
+    first_read = 0;
+    fork
+      presetn_pulse(LONG_RESET);
+      begin
+        // This read waits in its access phase for apb_pready
+        repeat (LONG_RESET - 3) @(posedge pclk);
+        apb_access(0, ADDR_LIST_STATUS, 32'h0, first_data, first_done);
+        first_read = 1;
+      end
+    join_none
+    wait_taken(second);
+    wait_end(second);
+    offering = 0;
+    judge_kept(first);
+    judge_kept(second);
+    wait (first_read);
+
+    // Only list ends well inside the reset may be judged
+    note($sformatf("lists ended %0.1f and %0.1f ns after presetn's fall, %0.1f and %0.1f ns before its first high sample",
+                   cycle_time(first.end_cycle) - apb_low_time, cycle_time(second.end_cycle) - apb_low_time,
+                   apb_high_time - cycle_time(first.end_cycle), apb_high_time - cycle_time(second.end_cycle)));
+    if (cycle_time(first.end_cycle) <= apb_low_time + 4.0 * PCLK_NS)
+      verdict("case: the first list does not end inside presetn");
+    if (cycle_time(second.end_cycle) >= apb_high_time - 10.0 * PCLK_NS)
+      verdict("case: the second list does not end clearly inside presetn");
+    if (first_done < apb_high_time)
+      verdict("the first read completed before presetn was released");
+    note($sformatf("first read done %0.0f ns after that sample", first_done - apb_high_time));
+
+    // Reads back to back for 100 pclk cycles
+    reads = 1;
+    nonzero = first_data !== 32'h0;
+    seen = nonzero != 0 ? $sformatf("%08x", first_data) : "";
+    overflow_ones = 0;
+    done_time = first_done;
+    while (done_time < apb_high_time + READ_CYCLES * PCLK_NS) begin
+      reg_read(ADDR_STATUS, data);
+      if (data[3] !== 1'b0)
+        overflow_ones++;
+      if (data[2:0] !== 3'b010)
+        verdict($sformatf("STATUS read %08x after presetn, busy 0, configured 1 and copy pending 0 expected", data));
+      apb_access(0, ADDR_LIST_STATUS, 32'h0, data, done_time);
+      reads++;
+      if (data !== 32'h0) begin
+        nonzero++;
+        if (seen == "")
+          seen = $sformatf("%08x", data);
+      end
+    end
+    note($sformatf("%0d LIST_STATUS reads in the %0.0f pclk cycles after the release, %0d of them not 0%s", reads,
+                   (done_time - apb_high_time) / PCLK_NS, nonzero, seen == "" ? "" : {" (", seen, ")"}));
+    if (nonzero != 0)
+      verdict($sformatf("LIST_STATUS read %s in %0d of %0d reads after presetn with no list ended since, 0 expected",
+                        seen, nonzero, reads));
+    if (overflow_ones != 0)
+      verdict($sformatf("STATUS overflow seen read 1 in %0d reads after presetn", overflow_ones));
+
+    // A list after the release, under KEPT_LIMIT 2 again
+    configure(RESET_THRESH, RESET_DECAY, 10'd2);
+    send_queue.push_back(third);
+    offering = 1;
+    wait_taken(third);
+    wait_end(third);
+    #(STATUS_WAIT_NS);
+    judge_kept(third);
+    reg_read(ADDR_LIST_STATUS, data);
+    note($sformatf("LIST_STATUS %08x after the third list", data));
+    if (data !== third_word)
+      verdict($sformatf("LIST_STATUS read %08x after the third list, %08x expected", data, third_word));
+    expect_read(ADDR_STATUS, 32'h0000_000A, "STATUS after the overflow");
+    expect_read(ADDR_STATUS, 32'h0000_0002, "the next STATUS");
+  endtask
+
+  // RST_N'S FIFTH CYCLE
+  // A pilot run without the reset records which edges take a beat and which
+  // carry a kept box. The same traffic then runs again after a long rst_n,
+  // and rst_n is first sampled low at c0, counted from list A's tlast edge.
+  task automatic test_rst_n_fifth_cycle();
+    localparam int PILOT_SPAN = 400;
+    reset_list list_a;
+    reset_list list_b;
+    int kept_rank;
+    int beat_after;
+    int c0_after;
+    int pilot_first;
+    int pilot_tlast;
+    bit pilot_accept[int];
+    bit pilot_kept[int];
+    bit run_accept[int];
+    bit run_kept[int];
+    int run_tlast;
+    int c0;
+    int differ;
+    logic ready_at_fifth;
+    logic valid_at_fifth;
+
+    watchdog_ns = 8000.0;
+    kept_rank = -1;
+    beat_after = -1;
+    void'($value$plusargs("kept_rank=%d", kept_rank));
+    void'($value$plusargs("beat_after=%d", beat_after));
+    if ((kept_rank < 0) == (beat_after < 0)) begin
+      verdict("case: exactly one of +kept_rank and +beat_after must be given");
+      finish_case();
+    end
+    c0_after = kept_rank >= 0 ? TABLE_A + kept_rank * TABLE_L - FIFTH : beat_after - FIFTH;
+    if (c0_after < 1 || c0_after + FIFTH >= PILOT_SPAN) begin
+      verdict($sformatf("case: c0 at tlast + %0d is outside the pilot", c0_after));
+      finish_case();
+    end
+
+    // Pilot
+    power_up();
+    list_a = make_list("list A", 4, 16'hF000, 16'h1000);
+    list_b = make_list("list B", 300, 16'hE000, 16'h0040);
+    send_queue.push_back(list_a);
+    send_queue.push_back(list_b);
+    offering = 1;
+    wait_taken(list_a);
+    pilot_first = list_a.first_cycle;
+    pilot_tlast = list_a.last_cycle;
+    wait_cycle(pilot_tlast + PILOT_SPAN);
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] >= pilot_first)
+        pilot_accept[accept_cycles[i] - pilot_tlast] = 1;
+    foreach (kept_cycles[i])
+      if (kept_cycles[i] >= pilot_first)
+        pilot_kept[kept_cycles[i] - pilot_tlast] = 1;
+    if (list_a.kept_right != 4)
+      verdict($sformatf("pilot: %s", kept_note(list_a)));
+    if (kept_rank >= 0 && !pilot_kept.exists(c0_after + FIFTH))
+      verdict($sformatf("case: the pilot has no kept box at tlast + %0d", c0_after + FIFTH));
+    if (beat_after >= 0 && !pilot_accept.exists(c0_after + FIFTH))
+      verdict($sformatf("case: the pilot takes no beat at tlast + %0d", c0_after + FIFTH));
+    if (errors != 0)
+      finish_case();
+
+    // The same traffic after a long rst_n
+    @(negedge clk);
+    offering = 0;
+    current = null;
+    send_queue.delete();
+    stream_drive();
+    rst_n_pulse(20, REACH);
+    accept_cycles.delete();
+    kept_cycles.delete();
+    list_a = make_list("list A", 4, 16'hF000, 16'h1000);
+    list_b = make_list("list B", 300, 16'hE000, 16'h0040);
+    send_queue.push_back(list_a);
+    send_queue.push_back(list_b);
+    offering = 1;
+    stream_drive();
+    wait_ready("the pilot's reset");
+    wait_taken(list_a);
+    run_tlast = list_a.last_cycle;
+    c0 = run_tlast + c0_after;
+    wait_cycle(c0 - 1);
+    @(negedge clk);
+    fork
+      rst_n_pulse(CORE_RESET_CYCLES, FIFTH);
+      begin
+        wait_cycle(c0 + FIFTH);
+        ready_at_fifth = last_ready;
+        valid_at_fifth = last_valid;
+      end
+    join
+    wait_ready("rst_n");
+    offering = 0;
+
+    // The run must follow the pilot up to c0
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] < c0)
+        run_accept[accept_cycles[i] - run_tlast] = 1;
+    foreach (kept_cycles[i])
+      if (kept_cycles[i] < c0)
+        run_kept[kept_cycles[i] - run_tlast] = 1;
+    differ = 0;
+    for (int r = pilot_first - pilot_tlast; r < c0_after; r++)
+      if (pilot_accept.exists(r) != run_accept.exists(r) || pilot_kept.exists(r) != run_kept.exists(r))
+        differ++;
+    if (differ != 0)
+      verdict($sformatf("case: the run departs from the pilot at %0d edges before c0", differ));
+
+    note($sformatf("c0 = tlast of list A + %0d; the pilot at c0 + 5: beat taken %0d, kept box %0d", c0_after,
+                   pilot_accept.exists(c0_after + FIFTH), pilot_kept.exists(c0_after + FIFTH)));
+    note($sformatf("at c0 + 5: s_axis_tready %b, m_kept_valid %b; tready rose again at c0 + %0d",
+                   ready_at_fifth, valid_at_fifth, ready_cycle - c0));
+    if (quiet_ready + quiet_valid + quiet_data + quiet_accepts != 0)
+      verdict($sformatf("from c0 + 5 to tready's rise: s_axis_tready not 0 at %0d edges, m_kept_valid not 0 at %0d, m_kept_data not 0 at %0d, %0d beats taken, the first at c0 + %0d",
+                        quiet_ready, quiet_valid, quiet_data, quiet_accepts, quiet_first));
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    first_error = "";
+    verdicts = "";
+    notes = "";
+    cycle = 0;
+    judge = 0;
+    core_reset_seen = 0;
+    core_in_reset = 0;
+    core_low_cycle = -1;
+    quiet_after = REACH;
+    await_ready = 0;
+    ready_cycle = -1;
+    tags_accepted = 0;
+    current = null;
+    offering = 0;
+    quiet_ready = 0;
+    quiet_valid = 0;
+    quiet_data = 0;
+    quiet_accepts = 0;
+    quiet_first = -1;
+    apb_phase = 0;
+    apb_issued = 0;
+    apb_completed = 0;
+    apb_low_time = 0.0;
+    apb_high_time = 0.0;
+    last_write_time = 0.0;
+    watchdog_ns = 0.0;
+    expect_config(RESET_THRESH, RESET_LIMIT, "the reset values");
+    foreach (tag_lists[i])
+      tag_lists[i] = null;
+
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "none";
+    if (!$value$plusargs("case=%s", case_label))
+      case_label = test_name;
+
+    // Start state of the power-up case, held from time 0 and released
+    // before the first edge. With +random_start the simulator's draw
+    // decides it.
+    if (test_name == "power_up_overlap" && !$test$plusargs("random_start")) begin
+      force dut.u_apb.thresh = 16'hFFFF;
+      force dut.u_apb.decay = 8'hFF;
+      force dut.u_apb.kept_limit = 10'h000;
+      force dut.u_apb.copy_request = 1'b0;
+      force dut.u_apb.u_config_ack_sync.first_stage = 1'b1;
+      force dut.u_apb.u_config_ack_sync.q = 1'b1;
+      #0.001;
+      release dut.u_apb.thresh;
+      release dut.u_apb.decay;
+      release dut.u_apb.kept_limit;
+      release dut.u_apb.copy_request;
+      release dut.u_apb.u_config_ack_sync.first_stage;
+      release dut.u_apb.u_config_ack_sync.q;
+    end
+
+    fork
+      begin
+        wait (watchdog_ns > 0.0);
+        #(watchdog_ns);
+        verdict($sformatf("watchdog after %0.0f ns", watchdog_ns));
+        finish_case();
+      end
+    join_none
+
+    case (test_name)
+      "power_up_overlap": test_power_up_overlap();
+      "in_operation_overlap": test_in_operation_overlap();
+      "list_status_presetn": test_list_status_presetn();
+      "rst_n_fifth_cycle": test_rst_n_fifth_cycle();
+      default: verdict({"unknown test ", test_name});
+    endcase
+    finish_case();
+  end
+
+endmodule
