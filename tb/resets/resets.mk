@@ -1,0 +1,116 @@
+THREADS ?= 4
+export THREADS
+
+include tools/sim.mk
+include flow/common/config.mk
+
+CHECK_DIR = $(BUILD)/checks/resets
+BENCH = tb/resets/nms_resets_tb.sv
+BENCH_TOP = nms_resets_tb
+DUT_TOP = ponderosa_nms
+CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_LIST = rtl/files.f
+MODEL_LIST = rtl/models.f
+CASE_LIMIT_S = 120
+SUMMARY = python3 tb/resets/summary.py
+
+TESTS = power_up_overlap in_operation_overlap list_status_presetn rst_n_fifth_cycle
+
+# CASES
+# A case is its test and the bench's plusargs, joined by ~ and with @ for =,
+# and it names its own log. draw@N runs the design in two states from the
+# simulator's random draw N. random_start leaves the power-up state to that
+# draw, where the bench otherwise sets the APB block's state at time 0.
+POWER_UP_OFFSETS = 0.7 0.2 -0.2 -0.7
+POWER_UP_PHASES = 1.1 3.3 3.7 4.2 6.3 8.9
+POWER_UP_DRAWS = 1 2 3
+POWER_UP_RANDOM_DRAWS = 1 2 3 4 5 6 7 8 9 10 11 12
+power_up_sweep = $(foreach offset,$(POWER_UP_OFFSETS),$(foreach phase,$(POWER_UP_PHASES),power_up_overlap~offset_ns@$(offset)~pclk_phase_ns@$(phase)$(1)))
+POWER_UP_CASES = $(call power_up_sweep,) \
+  $(foreach draw,$(POWER_UP_DRAWS),$(call power_up_sweep,~draw@$(draw))) \
+  $(foreach draw,$(POWER_UP_RANDOM_DRAWS),power_up_overlap~random_start~draw@$(draw))
+
+# edge_ns places a pclk edge after rst_n's fall, and presetn falls offset_ns
+# after it
+OPERATION_CASES = \
+  in_operation_overlap~edge_ns@5.9~offset_ns@6.2~thresh@7530~decay@05~limit@1~pclk_phase_ns@3.7 \
+  in_operation_overlap~edge_ns@5.9~offset_ns@7.5~thresh@8000~decay@40~limit@2~pclk_phase_ns@1.1 \
+  in_operation_overlap~edge_ns@6.4~offset_ns@7.0~thresh@c000~decay@ff~limit@3~pclk_phase_ns@6.3 \
+  in_operation_overlap~edge_ns@6.9~offset_ns@7.4~thresh@9000~decay@10~limit@2~pclk_phase_ns@8.9 \
+  in_operation_overlap~edge_ns@7.2~offset_ns@7.5~thresh@7530~decay@80~limit@1~pclk_phase_ns@2.2 \
+  in_operation_overlap~edge_ns@6.1~offset_ns@6.9~thresh@a000~decay@20~limit@3~pclk_phase_ns@5.0
+
+LIST_STATUS_CASES = $(foreach phase,1.1 3.7 6.3 8.9,list_status_presetn~pclk_phase_ns@$(phase))
+
+# A kept box of list A is due at c0 + 5, or only a beat of list B would be
+# taken there
+FIFTH_CYCLE_CASES = $(foreach rank,0 1 2 3,rst_n_fifth_cycle~kept_rank@$(rank)) \
+  $(foreach after,8 80 185 290,rst_n_fifth_cycle~beat_after@$(after))
+
+CASES = $(POWER_UP_CASES) $(OPERATION_CASES) $(LIST_STATUS_CASES) $(FIFTH_CYCLE_CASES)
+cases_of = $(foreach case,$(CASES),$(if $(filter $(1),$(firstword $(subst ~, ,$(case)))),$(case)))
+
+case_words = $(subst ~, ,$(1))
+case_args = +test=$(firstword $(call case_words,$(1))) +case=$(1) $(addprefix +,$(subst @,=,$(wordlist 2,99,$(call case_words,$(1)))))
+case_draw = $(patsubst draw@%,%,$(filter draw@%,$(call case_words,$(1))))
+case_command = $(if $(call case_draw,$(1)),\
+  $(call sim_rtl_drawn,$(2),$(CLOCK_GATE_MODEL),$(BENCH),$(BENCH_TOP),$(DUT_TOP),$(call case_draw,$(1))),\
+  $(call sim_rtl,$(2),$(CLOCK_GATE_MODEL),$(BENCH),$(BENCH_TOP))) $(call case_args,$(1))
+
+# Runs the cases $(1) on the RTL file lists $(2) with their logs in $(3), one
+# after another, and judges them for the tests $(4). Every case has its own
+# time limit, and a case that leaves no verdict line fails.
+define run_cases
+@test -f $(CLOCK_GATE_MODEL) || (echo "resets: FAIL, $(CLOCK_GATE_MODEL) is missing"; exit 1)
+@test -n "$(strip $(1))" || (echo "resets: FAIL, no case for $(4)"; exit 1)
+@rm -rf $(3) && mkdir -p $(3)
+@start=$$(date +%s); \
+$(foreach case,$(1),timeout $(CASE_LIMIT_S) $(call case_command,$(case),$(2)) > $(3)/$(case).log 2>&1; echo $$? > $(3)/$(case).exit; ) \
+echo "resets: $(words $(1)) cases in $$(( $$(date +%s) - start )) s, logs in $(3)"
+endef
+
+.PHONY: resets bad
+resets: $(RTL_LIST) $(MODEL_LIST) $(BENCH)
+	$(call run_cases,$(CASES),$(RTL_LIST) $(MODEL_LIST),$(CHECK_DIR)/cases,$(TESTS))
+	@$(SUMMARY) --dir $(CHECK_DIR)/cases --tests "$(TESTS)" $(CASES)
+
+# BAD INPUTS
+# Each entry of FAULTS is NAME:TEST+TEST. The patch $(FAULT_DIR)/NAME.patch,
+# a unified diff of files under rtl/, is applied to a copy of the RTL in
+# $(CHECK_DIR)/bad/NAME, the cases of the named tests run on that copy, and
+# the entry passes only if every case reaches its verdict and at least one
+# fails. A patch that undoes a mend of the RTL is listed here with the tests
+# that the mend made pass, for example
+#   FAULTS = config_copy_unguarded:power_up_overlap+in_operation_overlap
+# and one patch can be tried without listing it:
+#   make -f tb/resets/resets.mk bad FAULTS=NAME:TEST FAULT_DIR=FOLDER
+FAULT_DIR = tests/faults
+FAULTS =
+
+bad:
+	@test -n "$(strip $(FAULTS))" || (echo "resets bad inputs: FAIL, FAULTS lists no patch"; exit 1)
+	@status=0; for fault in $(FAULTS); do \
+	  $(MAKE) --no-print-directory -f tb/resets/resets.mk bad-fault FAULT=$$fault || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "resets bad inputs: PASS"; else echo "resets bad inputs: FAIL"; fi; \
+	exit $$status
+
+FAULT_NAME = $(firstword $(subst :, ,$(FAULT)))
+FAULT_TESTS = $(subst +, ,$(word 2,$(subst :, ,$(FAULT))))
+FAULT_PATCH = $(FAULT_DIR)/$(FAULT_NAME).patch
+FAULT_COPY = $(CHECK_DIR)/bad/$(FAULT_NAME)
+
+.PHONY: bad-fault
+bad-fault:
+	@test -n "$(FAULT_TESTS)" || (echo "RESETS BAD $(FAULT_NAME) FAIL: $(FAULT) names no test"; exit 1)
+	@test -f $(FAULT_PATCH) || (echo "RESETS BAD $(FAULT_NAME) FAIL: $(FAULT_PATCH) is missing"; exit 1)
+	@rm -rf $(FAULT_COPY) && mkdir -p $(FAULT_COPY)
+	@cp -R rtl $(FAULT_COPY)/rtl
+	@patch -p1 --batch --forward --silent -d $(FAULT_COPY) -i $(abspath $(FAULT_PATCH)) \
+	  || (echo "RESETS BAD $(FAULT_NAME) FAIL: $(FAULT_PATCH) does not apply to rtl/"; exit 1)
+	@sed 's|^rtl/|$(FAULT_COPY)/rtl/|' $(RTL_LIST) > $(FAULT_COPY)/files.f
+	@sed 's|^rtl/|$(FAULT_COPY)/rtl/|' $(MODEL_LIST) > $(FAULT_COPY)/models.f
+	@! grep -v '^$(FAULT_COPY)/rtl/' $(FAULT_COPY)/files.f $(FAULT_COPY)/models.f \
+	  || (echo "RESETS BAD $(FAULT_NAME) FAIL: the lines above are not under rtl/"; exit 1)
+	$(call run_cases,$(call cases_of,$(FAULT_TESTS)),$(FAULT_COPY)/files.f $(FAULT_COPY)/models.f,$(FAULT_COPY)/cases,$(FAULT_TESTS))
+	@$(SUMMARY) --dir $(FAULT_COPY)/cases --tests "$(FAULT_TESTS)" --fault $(FAULT_NAME) $(call cases_of,$(FAULT_TESTS))
