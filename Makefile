@@ -24,7 +24,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 .PHONY: top-synth top-floorplan top-place top-picture top-sources
 .PHONY: top-cts top-route top-gds top-abstract top-signoff views
 .PHONY: check-design check-design-tile check-design-top check-early check-early-tile check-early-top
-.PHONY: equiv equiv-tile equiv-top xcheck latency scan-sim-tile scan-sim-top checks-bad
+.PHONY: equiv equiv-tile equiv-top xcheck resets latency scan-sim-tile scan-sim-top checks-bad
 .PHONY: check-routed check-routed-tile check-routed-top signoff
 .PHONY: flat-timing targets
 
@@ -116,6 +116,11 @@ equiv: equiv-tile equiv-top
 xcheck:
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk xcheck
 
+# Both resets at their minimum lengths, alone and overlapping, from set and
+# random start states, judged at the ports.
+resets:
+	$(CHECK_MAKE) tb/resets/resets.mk resets
+
 # The kept boxes of the workload and a full list against the latency table.
 latency:
 	$(CHECK_MAKE) tb/latency.mk latency
@@ -173,6 +178,7 @@ SPARES_BAD = $(CHECK_MAKE) scripts/targets/targets.mk LEVEL=tile spares-bad \
 checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
+	$(CHECK_MAKE) tb/resets/resets.mk bad
 	$(CHECK_MAKE) tb/latency.mk bad
 	$(MAKE) --no-print-directory views-bad
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad
@@ -190,14 +196,14 @@ checks-bad: tile-place top-synth tile-route top-route
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
 # the end. The design checks and each level's checks run beside the flow.
-test: check-design place check-early equiv xcheck route check-routed check-layout-route
+test: check-design place check-early equiv xcheck resets route check-routed check-layout-route
 ci:
 	$(MAKE) --no-print-directory -k -j 3 test
 
 # The whole sign-off of both levels from their GDS, with the project's own
 # checks beside it. The top's run reads the tile's whole run, so it starts
 # once that has ended, and the top's layout is built beside the tile's run.
-OWN_CHECKS = equiv xcheck latency scan-sim-tile scan-sim-top flat-timing targets layout-hashes
+OWN_CHECKS = equiv xcheck resets latency scan-sim-tile scan-sim-top flat-timing targets layout-hashes
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 signoff:

@@ -140,3 +140,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/map_no_revision.patch"
 fails = "bench"
+
+# The reset bench (make resets) judges the mends of both resets; each patch
+# undoes one of them.
+[[fault]]
+patch = "tests/faults/apb_down_copy_taken.patch"
+command = "make --no-print-directory resets"
+says = "RESETS TEST in_operation_overlap FAIL"
+
+[[fault]]
+patch = "tests/faults/apb_down_status_sent.patch"
+command = "make --no-print-directory resets"
+says = "RESETS TEST list_status_presetn FAIL"
+
+[[fault]]
+patch = "tests/faults/port_reset_late.patch"
+command = "make --no-print-directory resets"
+says = "RESETS TEST rst_n_fifth_cycle FAIL"

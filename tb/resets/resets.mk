@@ -79,13 +79,12 @@ resets: $(RTL_LIST) $(MODEL_LIST) $(BENCH)
 # a unified diff of files under rtl/, is applied to a copy of the RTL in
 # $(CHECK_DIR)/bad/NAME, the cases of the named tests run on that copy, and
 # the entry passes only if every case reaches its verdict and at least one
-# fails. A patch that undoes a mend of the RTL is listed here with the tests
-# that the mend made pass, for example
-#   FAULTS = config_copy_unguarded:power_up_overlap+in_operation_overlap
-# and one patch can be tried without listing it:
+# fails. Each patch undoes one mend of the RTL and names the tests that the
+# mend made pass. One more patch can be tried without listing it:
 #   make -f tb/resets/resets.mk bad FAULTS=NAME:TEST FAULT_DIR=FOLDER
 FAULT_DIR = tests/faults
-FAULTS =
+FAULTS = apb_down_copy_taken:power_up_overlap+in_operation_overlap \
+  apb_down_status_sent:list_status_presetn port_reset_late:rst_n_fifth_cycle
 
 bad:
 	@test -n "$(strip $(FAULTS))" || (echo "resets bad inputs: FAIL, FAULTS lists no patch"; exit 1)
