@@ -141,7 +141,14 @@ neither needs the other clock to run.
      - 4 ``pclk`` cycles
      - returns the APB registers to their reset values, which are copied to
        the core at once. Running lists complete, and a list that ends during
-       the reset is not reported in ``LIST_STATUS``.
+       the reset is not reported in ``LIST_STATUS`` (the interface document's
+       Resets table gives the cycles that count).
+
+Applied together, at their minimum lengths and in either order, the resets
+act as ``rst_n`` with the APB registers at their reset values. The core sees
+the ``presetn`` pin through a synchronizer of its own, and takes no
+configuration copy or status request that the ``pclk`` side started before
+its reset acted.
 
 Power
 -----
@@ -583,7 +590,7 @@ The kept port has no back-pressure, so the receiver must take
 list leaves at cycle t + 12 + r x 106, where t is the cycle at which the
 list's ``tlast`` beat was accepted (interface document, Latency table).
 Two kept words are therefore never closer than 106 ``clk`` cycles, within a
-list or across lists. Under the reset kept limit of 256 the last box leaves
+list or across lists, unless ``rst_n`` comes between them. Under the reset kept limit of 256 the last box leaves
 27,042 cycles after the ``tlast`` beat (sign-off's ``bench_full_list_cycles``
 in the release run), and the last box of a
 full list of 448 leaves after 47,394 cycles by the table.

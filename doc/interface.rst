@@ -116,10 +116,11 @@ with ``tlast`` is refused until the running list has ended. The neighbour
 must not make ``s_axis_tvalid`` or ``s_axis_tlast`` depend on
 ``s_axis_tready``.
 
-``rst_n`` reaches the core through two synchronizer and three pipeline
-stages, so ``s_axis_tready`` is low from the fifth cycle after ``rst_n`` is
-first sampled low, and stays low after the reset until the core holds a
-configuration copied from the APB registers.
+``s_axis_tready`` is low from the fifth cycle after ``rst_n`` is first
+sampled low (the edge c0 + 5, where c0 is the edge that first samples it
+low), so no beat is accepted at that edge or later while the reset lasts. It
+stays low after the reset until the core holds a configuration copied from
+the APB registers.
 
 Kept-box stream
 ---------------
@@ -221,8 +222,10 @@ Configuration and status registers
 ----------------------------------
 
 APB transfers complete with ``apb_pready`` high in the access phase (no wait
-state), except while ``presetn`` or its synchronizer is asserted, when
-``apb_pready`` stays low. Addresses are byte addresses of 32-bit words.
+state). Let e0 and e1 be the ``pclk`` edges that first sample ``presetn`` low
+and high. ``apb_pready`` and ``apb_prdata`` are 0 from e0 + 2 through
+e1 + 1, and an access phase at e1 + 2 or later completes with no wait state.
+Addresses are byte addresses of 32-bit words.
 
 .. list-table::
    :header-rows: 1
@@ -275,12 +278,13 @@ the read returns 0. Bits of a write beyond a field's width are ignored.
 * ``configured`` is high when the core holds a configuration copy: low during
   ``rst_n`` and until the first copy after it has landed.
 * ``copy pending`` is high from a write of a configuration register until the
-  copy that carries it has been acknowledged. The copy of the reset values
-  after ``presetn`` does not set it.
+  copy that carries it has been acknowledged, which is at most 10 ``pclk``
+  cycles after the last such write while ``clk`` runs. The copy of the reset
+  values after ``presetn`` does not set it.
 * ``busy`` and ``configured`` show the core's levels from the first ``pclk``
   cycle after ``presetn`` releases, because their synchronizers take no reset.
-* ``LIST_STATUS`` is updated as one word at each list end, a few ``pclk``
-  cycles later. When lists end faster than the handshake, intermediate words
+* ``LIST_STATUS`` is updated as one word at each list end, within 12
+  ``pclk`` cycles, while ``pclk`` runs. When lists end faster than the handshake, intermediate words
   may be skipped, but the word that finally stands is the last list's. Lists
   done counts modulo 65536.
 * ``overflow seen`` (release 1.3 on) is set in the ``pclk`` cycle in which
@@ -301,6 +305,11 @@ either the old or the new value of each register written; which one is not
 specified. A list uses one configuration from its first beat to its end,
 however the registers change meanwhile.
 
+``pclk`` may stop outside an APB transfer, and ``clk`` while no list is
+loading or running. No copy lands while ``clk`` is stopped, so the rule counts
+from the later of the write and ``clk``'s restart, and the bounds above count
+cycles in which both clocks run.
+
 Resets
 ------
 
@@ -318,22 +327,28 @@ Resets
        running list is abandoned and its remaining boxes never leave; APB
        keeps working, ``busy`` and ``configured`` read 0
      - the core asks for a configuration; ``s_axis_tready`` rises once the
-       copy of the APB registers as they stand has landed; list tags and
-       lists done restart at 0, and ``LIST_STATUS`` reads 0 once the core's
-       fresh snapshot has arrived
+       copy of the APB registers as they stand has landed, within 12 ``pclk``
+       cycles of the edge that first samples ``rst_n`` high, or of e1 + 2 if
+       that is later; list tags and lists done restart at 0, and
+       ``LIST_STATUS`` reads 0 once the core's fresh snapshot has arrived
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
-     - from the third ``pclk`` cycle: ``apb_pready`` = 0,
-       ``apb_prdata`` = 0; the core goes on with its
-       configuration, and running lists complete
+     - from e0 + 2: ``apb_pready`` = 0, ``apb_prdata`` = 0; the core goes
+       on with its configuration, and running lists complete
      - registers hold their reset values, and a copy of them is sent to the
-       core at once and applies as a write would; ``LIST_STATUS`` reads 0
-       until the next list ends, and a list that ends during the reset is not
-       reported
+       core at once and applies as a write completed at e1 + 2 would;
+       ``LIST_STATUS`` reads 0 until the next list ends. With k1 the first
+       ``clk`` edge after e1 + 1, a list that ends (cycle t + A + n x L of
+       the latency table) at k1 or earlier counts as ending during the reset
+       and is never reported, nor is one that ended before ``presetn`` fell
+       and was not yet reported. A list that ends at k1 + 2 or later is
+       reported, and one that ends at k1 + 1 may be either
    * - both
      - both lengths
      - as above
-     - as after ``rst_n``, with the APB registers at their reset values
+     - as after ``rst_n``, with the APB registers at their reset values: the
+       core takes no copy started before the APB side's reset, in either
+       order of the resets and from any state
 
 A transfer or beat in the first cycle after a reset ends is handled as in any
 other cycle: an APB access in the first ``pclk`` cycle after ``presetn``'s

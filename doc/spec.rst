@@ -237,9 +237,14 @@ computed from P alone with the slope of P's edge type:
 The clamp matters for an edge nearly parallel to the clip line, which meets
 the line far from its own vertex. There the truncated table slope can carry
 the point beyond the edge's far end, which made the IoU of two nearly aligned,
-nearly equal boxes err by up to 0.06. With the clamp that error stays under
-0.03 (``tests/test_model.py``), and every coordinate stays within the 16-bit
-range of the corners.
+nearly equal boxes err by up to 0.06. With the clamp every coordinate stays
+within the 16-bit range of the corners, and the IoU of any pair lies within
+1/1024 + (P1 + P2) / (2 (A1 + A2)) of the exact IoU at the 1024-step heading,
+where P1, P2 are the perimeters and A1, A2 the areas of the two boxes in input
+units. Small, nearly aligned boxes come closest to it. The kept box
+{x 1946, y 6007, w 184, l 20, h 3072} and the candidate
+{x 1946, y 6007, w 186, l 18, h 3064} give q = 55416 (0.8456) against an
+exact 0.8907, an error of 0.045 under a bound of 0.059.
 
 Taking the first entering and first exiting edge by slot index makes the
 result defined for any input. For a convex polygon each stage has at most one
@@ -318,7 +323,9 @@ to run.
 combinational path from an input port to an output port. ``busy_q`` is high
 while a list runs. ``ready_q`` is low during reset, until the core holds a
 configuration, and while a bank's two-entry buffer could overflow, counting
-the beats already in flight.
+the beats already in flight. The last lasts at most 4 cycles at a time with
+no list running and at most 70 while a list runs, because during a round the
+bank writes wait for the 64 stream reads and the 64 write-backs.
 
 Candidate banks
 ~~~~~~~~~~~~~~~
@@ -439,6 +446,20 @@ core holds its first status request until the first configuration copy after
 the reset has completed, so a late acknowledge of a request cut short by the
 reset is never taken for the new one.
 
+For two ``pclk`` edges after ``presetn`` falls, the ``pclk`` side still acts
+on the state that its reset is about to clear, and may start a copy of
+registers that were never reset, or of values written before. The core
+therefore watches the APB side's reset itself. It samples the ``presetn`` pin
+through a two-flop synchronizer on ``clk``, which sees the fall within three
+``clk`` cycles, and the synchronized ``presetn`` of the ``pclk`` side through
+another, which sees the release. Between the two ("APB down") the core takes
+no configuration copy and acknowledges any request without capturing it, it
+arms again only on a request seen low after the release, it drops every list
+end, and it starts no status request. Whichever reset comes first, the
+core therefore never takes a copy or sends a snapshot that the ``pclk`` side
+started before its own reset acted, and it waits on ``pclk`` no longer than
+for the copy of the reset values.
+
 * After ``rst_n`` the core holds no configuration. It raises "configuration
   needed", which ``pclk`` sees through a two-flop synchronizer and answers
   with a copy of the APB registers as they stand. ``s_axis_tready`` stays low
@@ -458,7 +479,9 @@ count and overflow of the last list) is a ``clk`` snapshot, taken at each
 list end, and sent by its own four-phase handshake. A snapshot taken while
 one is in flight waits, and the latest one is sent when the acknowledge
 returns, so a read never sees a torn word and the last list's status always
-arrives.
+arrives, unless the APB side is reset meanwhile. While the APB side is down
+the core drops list ends, and the interface document's Resets table gives
+the cycles that count.
 
 From release 1.3, ``STATUS[3]`` (overflow seen) is a sticky ``pclk`` register
 beside the list status. It is set by the capture of a snapshot whose overflow
@@ -484,7 +507,11 @@ Resets
 Both resets are active low and synchronous at every flip-flop. Each is
 synchronized at its pin by two flip-flops on its own clock, then ``rst_n``
 runs through a three-stage reset pipeline that reaches the tiles, where one
-more register stage drives the tile's flops. Every clock gate is forced on
+more register stage drives the tile's flops. The loader's ``ready_q`` and the
+output formatter's registers take the reset from the second pipeline stage,
+a cycle ahead of the rest of the core, so that ``s_axis_tready`` and the kept
+port are 0 from the fifth cycle after ``rst_n`` is first sampled low, the
+edge at which the loader's flops take the reset. Every clock gate is forced on
 while any stage of the reset pipeline is asserted, so gated flops see edges
 during reset.
 

@@ -16,10 +16,14 @@ the RTL (``--tables-sv``) and prints every intermediate of one pair
 (``--pair``), which is how a mismatch is debugged.
 
 ``tests/test_model.py`` holds the model to an independent floating-point
-clip of two rotated rectangles. For boxes of 20 units or more on every side the
-fixed-point IoU lies within 0.0125 of the exact one. Nearly aligned, nearly
-equal boxes are held to 0.03. The tests also cover identical, far and
-zero-area pairs and the rounding of the decayed score. Each test was seen to
+clip of two rotated rectangles. Over 4,000 random overlapping pairs every
+fixed-point IoU lies within the specification's bound, 1/1024 + (P1 + P2) /
+(2 (A1 + A2)). Two fixed samples are held to tighter figures, which are true of
+those samples and are not bounds: 3,000 random pairs with every side of 20 units or
+more within 0.0125, and 2,000 nearly aligned, nearly equal pairs within 0.03.
+Such pairs can err by more (0.045 for the specification's example), still
+within the bound. The tests also cover identical, far and zero-area pairs and
+the rounding of the decayed score. Each test was seen to
 fail on a deliberately broken model. The file runs under pytest or alone
 (``python3 tests/test_model.py``).
 
@@ -326,6 +330,71 @@ that bench's ``STATUS`` read after both resets.
 Release 1.3's own checks of its ECO (equivalence of the ECO's netlist,
 scan, flat timing, the spares used and the masks) are described and run at
 its commit, and left the tree with the ECO.
+
+Resets at their minimum lengths
+-------------------------------
+
+``tb/resets/nms_resets_tb.sv`` drives both resets at their minimum lengths
+(``rst_n`` 9 ``clk`` cycles, ``presetn`` 4 ``pclk`` cycles) and judges the
+result at the ports against the interface document's Resets table. Its lists
+are of boxes far apart, with distinct scores, so that the kept count, order
+and scores show which threshold and kept limit a list ran with. ``make
+resets`` runs 126 cases, one simulation each, under a time limit each, and
+prints one line a case, one a test and ``RESETS PASS`` or ``RESETS FAIL``;
+a case that leaves no verdict line fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - cases
+     - what it applies and checks
+   * - ``power_up_overlap``
+     - 108
+     - ``presetn`` and ``rst_n`` fall close together in either order, over
+       offsets and ``pclk`` phases. The start state is set to ``THRESH``
+       0xFFFF, ``DECAY`` 0xFF, ``KEPT_LIMIT`` 0, no copy in flight and a
+       stale acknowledge, with the rest unknown or from a random two-state
+       draw, or is a random draw alone. A list of 24 boxes waits from the
+       reset on, and every box must be kept, as under the reset values.
+   * - ``in_operation_overlap``
+     - 6
+     - a written threshold, decay and kept limit of 1 to 3 have landed;
+       ``rst_n``, then ``presetn`` 5.8 to 7.5 ns later with a ``pclk`` edge
+       between. A list of 8 boxes, half of them under the written threshold,
+       must keep all 8.
+   * - ``list_status_presetn``
+     - 4
+     - two lists end during 200 ``pclk`` cycles of ``presetn``.
+       ``LIST_STATUS`` and ``STATUS[3]`` must read 0 for 100 ``pclk`` cycles
+       after the release, and the next list after it must be reported.
+   * - ``rst_n_fifth_cycle``
+     - 8
+     - a list runs with a beat offered every cycle; ``rst_n`` is first
+       sampled low at c0, placed so that a kept box or a beat falls at
+       c0 + 5. ``s_axis_tready``, ``m_kept_valid`` and ``m_kept_data`` must
+       be 0 at every edge from c0 + 5, and no beat may be taken there.
+
+The simulator starts four-state, where an unknown condition takes the
+``else`` branch and hides the stale copy of the power-up case, so 84 of the
+power-up cases run in two states from a random draw of the simulator
+(``sim_rtl_drawn`` in ``tools/sim.mk``). The bench sets the start state
+through hierarchical names at time 0, and it checks nothing but ports. It
+runs on the RTL alone, and ``DECAY`` shows only in its read-back, because no
+box overlaps another.
+
+On the RTL before the mends of ``nms_apb``, the reset pipeline and the port
+registers (commit ``2c1d929``), every test failed: 25 of the 108 power-up
+cases and all 6 in-operation cases ran the list with the stale values,
+``LIST_STATUS`` read the second list's word ``0x0002_0002`` after the
+release, and at c0 + 5 ``s_axis_tready`` was 1, a beat was taken and a due
+kept box left. On the mended RTL all 126 cases pass in about a minute.
+``make -f tb/resets/resets.mk bad`` applies each patch of ``tests/faults``
+that undoes one mend to a copy of the RTL, and passes only if the tests that
+the mend made pass fail there: ``apb_down_copy_taken`` fails 31 of 114
+cases, ``apb_down_status_sent`` 4 of 4 and ``port_reset_late`` 8 of 8. The
+top's sign-off plants the same three patches as ``[[fault]]`` entries whose
+command is ``make resets``.
 
 Power reports
 -------------

@@ -3,8 +3,8 @@
 Ponderosa-NMS is the rotated-box Gaussian Soft-NMS engine of a lidar
 perception SoC. It takes lists of bird's-eye-view boxes on an AXI4-Stream
 input, drops boxes under a prune threshold, holds up to 448 survivors, and
-keeps one box a round, decaying every remaining score by the exact IoU of two
-rotated boxes. Kept boxes leave on a valid-only stream in fixed slots that
+keeps one box a round, decaying every remaining score by the IoU of two
+rotated boxes, formed in fixed point from an exact convex clip. Kept boxes leave on a valid-only stream in fixed slots that
 depend only on their rank. The block is hardened in ASAP7 at 1.2 GHz as two
 levels: `nms_tile` (seven copies, 64 candidates each) under `ponderosa_nms`.
 
