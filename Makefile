@@ -101,14 +101,14 @@ top-signoff: top-gds
 	$(TOP_SIGNOFF) --record --out $(BUILD)/signoff/$(TOP).full
 
 # EQUIVALENCE AND SIMULATION CHECKS
-# Each level's synthesis and placed netlists against its RTL, the RTL in four
+# Each level's synthesis and routed netlists against its RTL, the RTL in four
 # states through both resets, and a scan shift through each placed level.
 CHECK_MAKE = $(MAKE) --no-print-directory -f
 
-equiv-tile: tile-place
+equiv-tile: tile-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=tile equiv
 
-equiv-top: top-place
+equiv-top: top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top equiv
 
 equiv: equiv-tile equiv-top
@@ -171,6 +171,7 @@ SPARES_BAD = $(CHECK_MAKE) scripts/targets/targets.mk LEVEL=tile spares-bad \
   && $(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile spare-bad \
   && $(CHECK_MAKE) tb/scan/scan.mk LEVEL=top spare-bad
 checks-bad: tile-place top-synth tile-route top-route
+	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
 	$(CHECK_MAKE) tb/latency.mk bad
@@ -190,7 +191,7 @@ checks-bad: tile-place top-synth tile-route top-route
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
 # the end. The design checks and each level's checks run beside the flow.
-test: check-design place check-early equiv xcheck route check-routed check-layout-route
+test: check-design place check-early xcheck route equiv check-routed check-layout-route
 ci:
 	$(MAKE) --no-print-directory -k -j 3 test
 

@@ -8,7 +8,7 @@ TILE_LAST ?= $(BASE_LAST)
 BASE_BUILD ?= $(BUILD)
 level_last = $(if $(filter top,$(1)),$(TOP_LAST),$(TILE_LAST))
 
-# Equivalence and scan simulation read the placed layout, which make test
-# reaches before routing. A later last database has no placed stage of its
-# own, so they read that one.
+# Equivalence reads the last database. The scan simulation reads the placed
+# layout in place of the routed one, and a later last database, which has no
+# placed stage of its own, as it is.
 placed_or_last = $(if $(filter $(BASE_LAST),$(1)),3_3_place,$(1))

@@ -15,8 +15,10 @@ CHECK_DIR := $(shell mkdir -p $(BUILD)/checks/equiv && cd $(BUILD)/checks/equiv 
 STAGES_DIR = $(realpath $(BUILD)/$(DESIGN_NAME)/synth/stages)
 SCAN_OUTPUT = scan_out
 
-# Netlists to prove, by flow stage. Layout stages are written from their DEF.
-EQUIV_STAGES ?= 1_synth $(call placed_or_last,$(call level_last,$(LEVEL)))
+# Netlists to prove, by flow stage: the synthesis netlist and the level's
+# last one. Layout stages are written from their DEF.
+LAST_STAGE = $(call level_last,$(LEVEL))
+EQUIV_STAGES ?= 1_synth $(LAST_STAGE)
 netlist = $(if $(filter 1_synth,$(1)),$(RESULTS_DIR)/1_synth.v,$(CHECK_DIR)/netlists/$(1).v)
 
 # LIBRARIES AND CLOCKS
@@ -79,20 +81,46 @@ run-%: $(CHECK_DIR)/%/in/net.v $(CHECK_DIR)/%/in/ref.v $(CHECK_DIR)/%/job.yaml
 	  exit 1; \
 	fi
 
-# BAD NETLIST
-# The synthesis netlist with its first AND gate made an OR gate must be
-# found different.
-$(CHECK_DIR)/bad/in/net.v: $(CHECK_DIR)/1_synth/in/net.v scripts/equiv/edit_once.py
+# BAD NETLISTS
+# The synthesis netlist and the last netlist, each with its first AND gate
+# made an OR gate, must be found different. Spare clusters hold no AND gate,
+# so the edit lands in live logic.
+BAD_STAGES = 1_synth $(LAST_STAGE)
+
+$(CHECK_DIR)/bad_%/in/net.v: $(CHECK_DIR)/%/in/net.v scripts/equiv/edit_once.py
 	@mkdir -p $(@D)
 	python3 scripts/equiv/edit_once.py --first --pattern '^(\s*)AND2x2_(ASAP7_75t_\w+) ' --replace '\1OR2x2_\2 ' $< $@
 
-bad: $(CHECK_DIR)/bad/in/net.v $(CHECK_DIR)/bad/in/ref.v $(CHECK_DIR)/bad/job.yaml
-	@start=$$(date +%s); $(call equiv_run,$(CHECK_DIR)/bad); status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); verdict=$$($(call equiv_verdict,$$status)); \
-	$(call equiv_excerpt,$(CHECK_DIR)/bad); \
-	if [ $$status -eq $(EQUIV_DIFFERENT) ]; then \
-	  echo "equiv $(DESIGN_NAME) bad netlist: PASS, the check fails it as $$verdict ($$seconds s)"; \
-	else \
-	  echo "equiv $(DESIGN_NAME) bad netlist: FAIL, $$verdict ($$seconds s), see $(CHECK_DIR)/bad/$(EQUIV_LOG)"; \
-	  exit 1; \
-	fi
+# At the tile, the last netlist with the D input of a divider register that
+# sign-off's register match leaves out ([[retimed]]) tied low must be found
+# different as well, because that register rests on this proof.
+BAD_REGISTER_tile = u_divider.quotient[0]
+BAD_REGISTER = $(BAD_REGISTER_$(LEVEL))
+BAD_REGISTER_DIR = $(CHECK_DIR)/bad_register_$(LAST_STAGE)
+bad_register_pattern = (\s\\$(subst [,\[,$(subst ],\],$(subst .,\.,$(BAD_REGISTER))))\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*?\)
+
+$(BAD_REGISTER_DIR)/in/net.v: $(CHECK_DIR)/$(LAST_STAGE)/in/net.v scripts/equiv/edit_once.py
+	@mkdir -p $(@D)
+	python3 scripts/equiv/edit_once.py --pattern '$(bad_register_pattern)' --replace "\g<1>1'b0)" $< $@
+
+# Runs the bad netlist in folder $(1), named $(2) in the verdict line.
+define bad_run
+@start=$$(date +%s); $(call equiv_run,$(1)); status=$$?; \
+seconds=$$(( $$(date +%s) - start )); verdict=$$($(call equiv_verdict,$$status)); \
+$(call equiv_excerpt,$(1)); \
+if [ $$status -eq $(EQUIV_DIFFERENT) ]; then \
+  echo "equiv $(DESIGN_NAME) $(2): PASS, the check fails it as $$verdict ($$seconds s)"; \
+else \
+  echo "equiv $(DESIGN_NAME) $(2): FAIL, $$verdict ($$seconds s), see $(1)/$(EQUIV_LOG)"; \
+  exit 1; \
+fi
+endef
+
+.PHONY: bad-register
+bad: $(addprefix bad-,$(BAD_STAGES)) $(if $(BAD_REGISTER),bad-register)
+
+bad-%: $(CHECK_DIR)/bad_%/in/net.v $(CHECK_DIR)/bad_%/in/ref.v $(CHECK_DIR)/bad_%/job.yaml
+	$(call bad_run,$(CHECK_DIR)/bad_$*,bad $* netlist)
+
+bad-register: $(BAD_REGISTER_DIR)/in/net.v $(BAD_REGISTER_DIR)/in/ref.v $(BAD_REGISTER_DIR)/job.yaml
+	$(call bad_run,$(BAD_REGISTER_DIR),$(LAST_STAGE) with $(BAD_REGISTER).D tied low)
