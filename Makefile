@@ -102,7 +102,7 @@ top-signoff: top-gds
 
 # EQUIVALENCE AND SIMULATION CHECKS
 # Each level's synthesis and routed netlists against its RTL, the RTL in four
-# states through both resets, and a scan shift through each placed level.
+# states through both resets, and a scan shift through each routed level.
 CHECK_MAKE = $(MAKE) --no-print-directory -f
 
 equiv-tile: tile-route
@@ -120,10 +120,10 @@ xcheck:
 latency:
 	$(CHECK_MAKE) tb/latency.mk latency
 
-scan-sim-tile: tile-place
+scan-sim-tile: tile-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile scan
 
-scan-sim-top: tile-place top-place
+scan-sim-top: tile-route top-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top scan
 
 # FLAT TIMING AND TARGETS

@@ -8,7 +8,5 @@ TILE_LAST ?= $(BASE_LAST)
 BASE_BUILD ?= $(BUILD)
 level_last = $(if $(filter top,$(1)),$(TOP_LAST),$(TILE_LAST))
 
-# Equivalence reads the last database. The scan simulation reads the placed
-# layout in place of the routed one, and a later last database, which has no
-# placed stage of its own, as it is.
-placed_or_last = $(if $(filter $(BASE_LAST),$(1)),3_3_place,$(1))
+# The checks of a layout read that database. Equivalence and the scan
+# simulation write their netlists from its DEF, so they start after routing.

@@ -12,7 +12,7 @@ include scripts/check_inputs.mk
 
 RESULTS_DIR = $(BUILD)/$(DESIGN_NAME)/results
 CHECK_DIR = $(BUILD)/checks/scan/$(DESIGN_NAME)
-LAYOUT_STAGE = $(call placed_or_last,$(call level_last,$(LEVEL)))
+LAYOUT_STAGE = $(call level_last,$(LEVEL))
 LAYOUT = $(RESULTS_DIR)/$(LAYOUT_STAGE).def
 BENCH = tb/scan/$(DESIGN_NAME)_scan_tb.sv
 BENCH_TOP = $(DESIGN_NAME)_scan_tb
