@@ -53,9 +53,14 @@ top = "nms_tile_tb"
 files = ["tb/tile/nms_tile_tb.sv"]
 plusargs = ["+pairs=tests/cases/tile_pairs.txt"]
 
-# Synthesis recodes the divider's quotient registers, which the register
-# match cannot pair. The equivalence run (make equiv) proves the tile's
-# synthesized and placed netlists equal to the RTL.
+# Synthesis keeps these 17 registers with their RTL function, but the
+# register match numbers the elements of the divider's one-bit unpacked
+# arrays from the other end. It pairs the netlist's full_chain[0] with the
+# RTL's stage 7 full_out (full_chain[8]), so the netlist's stage 7 full_out
+# has no partner, and the quotient, whose next state reads it, is left
+# unmatched. The equivalence run (make equiv) proves the routed netlist
+# (6_final) equal to the RTL, and fails it with quotient[0]'s D tied low
+# (make checks-bad).
 [[retimed]]
-registers = ["u_divider.*"]
-reason = "synthesis recodes the SRT divider's quotient registers; the netlist is proved equal to the RTL by the project's equivalence run"
+registers = ["u_divider.full_chain[0]", "u_divider.quotient"]
+reason = "synthesis keeps these registers as in the RTL, but the register match numbers the divider's one-bit unpacked arrays from the other end, pairs full_chain[0] with stage 7's full_out and so leaves the quotient unmatched; make equiv proves the routed netlist (6_final) equal to the RTL"
