@@ -205,6 +205,159 @@ The kept-limit lists of ``test=apb`` fail when a running list takes the next
 list's limit, which no other run notices, and its first beats next to the
 threshold catch each node of the prune compare stuck at 1.
 
+Equivalence
+-----------
+
+Our own equivalence run (``make equiv``) proves two netlists of each level
+equal to the RTL: the synthesis netlist (``1_synth``) and the level's last
+netlist (``6_final``; ``TILE_LAST`` and ``TOP_LAST`` pick another), which is
+written from the routed DEF. All that the layout changes after synthesis is
+therefore proved: the scan swap and stitch, the clock tree, the port
+buffers, the repairs of placement, clock tree and routing, and the spare
+clusters. ``make test`` and ``make signoff`` run it once each level is
+routed.
+
+The reference is the RTL read without optimisation. The scan enable is held
+at 0 and the scan outputs are taken off both sides, because the chains exist
+only in the layout, and the scan shift simulation checks them on the same
+last netlists. Registers need not pair one to one. At the top the tile and
+the SRAM macros are black boxes compared at their pins (21 boxes, 2,723
+pins), and with two clocks, glitches and crossings are left to sign-off's
+crossing check.
+
+Tap, filler and decap cells have no function and are left out of the
+written netlist. A cell that the libraries do not define and that has
+connections is refused, which fails the run. The spare cells stay in. Their
+gates drive nothing, and each spare flop has its data input tied and drives
+only the next flop's scan input, which the held scan enable shuts off, so no
+compared point reads them. The routed netlists hold 10 spare flops at the
+tile and 17 at the top beyond the registers of the synthesis netlist.
+
+Each proof ran at four threads on the layouts of commit ``2c1d929``. The
+times are the range of four runs, and a whole ``make equiv`` of both levels,
+with the reference and the netlists written, took 36 to 45 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - verdict
+     - time
+   * - ``nms_tile``
+     - ``1_synth``
+     - equivalent
+     - 12 to 16 s
+   * - ``nms_tile``
+     - ``6_final``
+     - equivalent
+     - 12 to 16 s
+   * - ``ponderosa_nms``
+     - ``1_synth``
+     - equivalent
+     - 1 to 2 s
+   * - ``ponderosa_nms``
+     - ``6_final``
+     - equivalent
+     - 4 to 5 s
+
+Earlier the run proved the placed netlist (``3_3_place``) in place of the
+last one, so the stages after placement went unproved.
+
+``make checks-bad`` runs the bad inputs of both levels, each of which must
+end as not equivalent. Spare clusters hold no AND gate, so the edit never
+lands in a spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bad input
+     - seen
+   * - ``nms_tile``
+     - ``1_synth`` with its first AND gate made an OR gate
+     - not equivalent, 41 s
+   * - ``nms_tile``
+     - ``6_final`` with the same edit
+     - not equivalent, 45 s
+   * - ``nms_tile``
+     - ``6_final`` with the data input of ``u_divider.quotient[0]`` tied
+       low
+     - not equivalent, 45 s
+   * - ``ponderosa_nms``
+     - ``1_synth`` with its first AND gate made an OR gate
+     - not equivalent, 3 s
+   * - ``ponderosa_nms``
+     - ``6_final`` with the same edit
+     - not equivalent, 4 s
+
+A missing last DEF fails the run as well.
+
+Sign-off's register match
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL register
+by register. On the tile it cannot pair 17 registers of the divider. Its
+reading of the RTL, which we repeated with its own script, numbers the
+elements of the divider's one-bit unpacked arrays (``full_chain``,
+``zero_chain``) from the other end, so the name
+``u_divider.full_chain[0]`` lands on stage 7's ``full_out``. The netlist's
+``full_chain[0]`` is then compared with that register and differs, the
+netlist's stage 7 ``full_out`` has no partner, and the quotient, whose next
+state reads it, is left unmatched. ``zero_chain`` is read the same way but
+pairs, for reasons that the report does not show.
+
+Synthesis keeps these registers as they are in the RTL. In the routed
+netlist, the next state of ``full_chain[0]`` and of each quotient bit, taken
+over the registers of the same names, equals the RTL's expression. This was
+a one-off proof of each register's input cone with the cells' Liberty
+functions, which the flow does not repeat.
+
+The tile's configuration lists exactly these 17 registers under
+``[[retimed]]`` (``u_divider.full_chain[0]`` and ``u_divider.quotient``),
+where it listed every divider register (``u_divider.*``) before. They rest
+on the equivalence run's proof of the routed netlist, which is why the
+tile's bad inputs include one of them. ``signoff run --only rtl -j 4`` on
+the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[[retimed]]``
+     - verdict
+     - time
+     - next states proved
+     - clocks, resets
+     - points on random cycles
+   * - none
+     - fail, 17 registers
+     - 122 s
+     - 17 of 7,167 differ
+     - 7,118 of 7,118
+     - no random runs
+   * - ``u_divider.*``
+     - pass
+     - 282 s
+     - 6,449 of 7,164
+     - 7,102 of 7,102
+     - 715
+   * - the 17 registers
+     - pass
+     - 262 s
+     - 6,410 of 7,132
+     - 7,118 of 7,118
+     - 722
+
+No divider register is among the points left to random cycles in either
+passing run, so the wider entry did not leave the divider to simulation as
+far as the report shows. With the narrowed one, the clocks and resets of
+7,118 registers are proved, where the wider entry left 16 out. The 715 to
+722 points on random cycles lie in the area, clip, decay and frame
+arithmetic and in the kept box's area register, and which of them the proof
+decides varies a little from run to run. They rest on 64 random runs of
+20,000 cycles and on our equivalence run, and they stay a weakness of
+sign-off's check on the tile.
+
 Overflow seen bit and revision
 ------------------------------
 
