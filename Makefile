@@ -101,14 +101,14 @@ top-signoff: top-gds
 	$(TOP_SIGNOFF) --record --out $(BUILD)/signoff/$(TOP).full
 
 # EQUIVALENCE AND SIMULATION CHECKS
-# Each level's synthesis and placed netlists against its RTL, the RTL in four
-# states through both resets, and a scan shift through each placed level.
+# Each level's synthesis and routed netlists against its RTL, the RTL in four
+# states through both resets, and a scan shift through each routed level.
 CHECK_MAKE = $(MAKE) --no-print-directory -f
 
-equiv-tile: tile-place
+equiv-tile: tile-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=tile equiv
 
-equiv-top: top-place
+equiv-top: top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top equiv
 
 equiv: equiv-tile equiv-top
@@ -125,10 +125,10 @@ resets:
 latency:
 	$(CHECK_MAKE) tb/latency.mk latency
 
-scan-sim-tile: tile-place
+scan-sim-tile: tile-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile scan
 
-scan-sim-top: tile-place top-place
+scan-sim-top: tile-route top-route
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=top scan
 
 # FLAT TIMING AND TARGETS
@@ -176,6 +176,7 @@ SPARES_BAD = $(CHECK_MAKE) scripts/targets/targets.mk LEVEL=tile spares-bad \
   && $(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile spare-bad \
   && $(CHECK_MAKE) tb/scan/scan.mk LEVEL=top spare-bad
 checks-bad: tile-place top-synth tile-route top-route
+	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=tile bad
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
 	$(CHECK_MAKE) tb/resets/resets.mk bad
@@ -196,7 +197,7 @@ checks-bad: tile-place top-synth tile-route top-route
 # CI
 # Every check runs even where an earlier one fails, and make still fails at
 # the end. The design checks and each level's checks run beside the flow.
-test: check-design place check-early equiv xcheck resets route check-routed check-layout-route
+test: check-design place check-early xcheck resets route equiv check-routed check-layout-route
 ci:
 	$(MAKE) --no-print-directory -k -j 3 test
 
