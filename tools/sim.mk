@@ -1,7 +1,7 @@
 # SIMULATOR
 # Every run is four-state, with registers and memories starting unknown,
 # except the module that sim_rtl_drawn names.
-SIM = poppy sim --threads $(THREADS) --seed 1
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
 # An RTL bench: file lists, model files whose modules are never tops, the
 # bench's own files and its top.
