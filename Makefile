@@ -24,7 +24,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 .PHONY: top-synth top-floorplan top-place top-picture top-sources
 .PHONY: top-cts top-route top-gds top-abstract top-signoff views
 .PHONY: check-design check-design-tile check-design-top check-early check-early-tile check-early-top
-.PHONY: equiv equiv-tile equiv-top xcheck resets latency scan-sim-tile scan-sim-top checks-bad
+.PHONY: equiv equiv-tile equiv-top xcheck resets reset-figures latency scan-sim-tile scan-sim-top checks-bad
 .PHONY: check-routed check-routed-tile check-routed-top signoff
 .PHONY: flat-timing targets
 
@@ -121,6 +121,11 @@ xcheck:
 resets:
 	$(CHECK_MAKE) tb/resets/resets.mk resets
 
+# The list ends that count as during presetn, and the rise of s_axis_tready
+# after rst_n, measured against the interface's figures (about 5 minutes).
+reset-figures:
+	$(CHECK_MAKE) tb/resets/figures.mk figures
+
 # The kept boxes of the workload and a full list against the latency table.
 latency:
 	$(CHECK_MAKE) tb/latency.mk latency
@@ -180,6 +185,7 @@ checks-bad: tile-place top-synth tile-route top-route
 	$(CHECK_MAKE) scripts/equiv/equiv.mk LEVEL=top bad
 	$(CHECK_MAKE) tb/reset_x/xcheck.mk bad
 	$(CHECK_MAKE) tb/resets/resets.mk bad
+	$(CHECK_MAKE) tb/resets/figures.mk bad
 	$(CHECK_MAKE) tb/latency.mk bad
 	$(MAKE) --no-print-directory views-bad
 	$(CHECK_MAKE) tb/scan/scan.mk LEVEL=tile bad

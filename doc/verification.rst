@@ -549,6 +549,29 @@ cases, ``apb_down_status_sent`` 4 of 4 and ``port_reset_late`` 8 of 8. The
 top's sign-off plants the same three patches as ``[[fault]]`` entries whose
 command is ``make resets``.
 
+``tb/resets/nms_reset_figures_tb.sv`` measures two of the interface's
+reset figures at the ports (``make reset-figures``, 1,566 cases, 282 s at
+commit ``35ba7bd``, not part of CI):
+
+* With ``presetn`` alone of 4, 5 or 6 ``pclk`` cycles and three ``pclk``
+  phases, a list that ends at T = k1 - 20 to k1 + 20 was never reported for
+  T up to k1 (189 cases) and always from k1 + 1 on (180 cases). The RTL
+  shows one resolution of the synchronizer at k1 + 1, which the interface
+  leaves open. A list that ends 1 to 5 ``clk`` cycles before ``presetn``
+  falls was never reported, and ``LIST_STATUS`` read 0 after the release
+  until the next list ended (45 cases).
+* ``s_axis_tready`` rose 2.0 to 2.9 ``pclk`` cycles after the edge that
+  first samples ``rst_n`` high with ``rst_n`` alone (160 cases), and 0.27
+  to 0.32 ``pclk`` cycles after e1 + 2 with both resets, ``presetn``
+  falling from 8 ns before to 7 ns after ``rst_n`` (992 cases), against the
+  interface's bound of 12. The first list then ran with the written values
+  after ``rst_n`` alone and with the reset values after both.
+
+The bench keeps every ``pclk`` edge at least 100 ps from a ``clk`` edge
+around each event and starts four-state. Its ``bad`` goal sees the list-end
+claim missed on the RTL with ``apb_down_status_sent`` applied, and its table
+fail on altered logs in ``tests/cases/reset_figures``.
+
 Power reports
 -------------
 
