@@ -122,7 +122,8 @@ Tile
      - 0
      - 0
      - 6,295
-     - ``spares_01_base.rst``, ``signoff_05_release_1_2.rst``
+     - ``spares_01_base.rst``, ``signoff_05_release_1_2.rst``,
+       ``signoff_07_resets.rst`` (same layout)
 
 Top
 ---
@@ -412,6 +413,15 @@ not read.
      - 0
      - 0
      - ``power_01_breakdown.rst``
+   * - top 18, top 17 with the reset mends (synchronizers of the APB side's
+       reset, ports' early reset), on tile 9
+     - whole sign-off (``make signoff`` of ``b61f650``)
+     - +47.9, +6.9
+     - 0
+     - +47.9, +8.0
+     - 0
+     - 0
+     - ``signoff_07_resets.rst``
 
 Hosts and threads
 -----------------
