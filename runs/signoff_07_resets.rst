@@ -89,6 +89,24 @@ The project's own checks beside it:
    fast func: setup 71.71 ps, hold 5.78 ps; into tiles setup 410.00 ps, hold 50.70 ps; out of tiles setup 409.31 ps, hold 30.61 ps
    ponderosa_nms clock slew slow: 51.4 ps at clkbuf_g_bank_3__u_bank_u_score_ram_u_macro/Y, 0 of 56449 tree pins over 60 ps: PASS
 
+On the same build ``make views views-check`` exited 0 after 7 minutes
+(``doc/views.rst``) and ``make checks-bad`` exited 0 after 16 minutes, with
+every bad input failing its check. The new ones:
+
+.. code-block:: text
+
+   equiv nms_tile bad 6_final netlist: PASS, the check fails it as not equivalent (54 s)
+   equiv nms_tile 6_final with u_divider.quotient[0].D tied low: PASS, the check fails it as not equivalent (83 s)
+   equiv ponderosa_nms bad 6_final netlist: PASS, the check fails it as not equivalent (5 s)
+   RESETS BAD apb_down_copy_taken PASS: the bench fails 31 of 114 cases on the faulty RTL
+   RESETS BAD apb_down_status_sent PASS: the bench fails 4 of 4 cases on the faulty RTL
+   RESETS BAD port_reset_late PASS: the bench fails 8 of 8 cases on the faulty RTL
+
+``.ci/run`` in a clean clone of ``bea1693`` (this run's hash list, with
+the reset figures bench and the simulator's thread cap added after
+``b61f650``) with an empty environment passed in 12 minutes, with 30 of 30
+layout files equal to this run's.
+
 The top beside release 1.3's run of release 1.2's top, which has the same
 floorplan, flow and spares (``signoff_06_release_1_3.rst``):
 

@@ -4,8 +4,9 @@ Ponderosa-NMS is the rotated-box Gaussian Soft-NMS engine of a lidar
 perception SoC. It takes lists of bird's-eye-view boxes on an AXI4-Stream
 input, drops boxes under a prune threshold, holds up to 448 survivors, and
 keeps one box a round, decaying every remaining score by the IoU of two
-rotated boxes, formed in fixed point from an exact convex clip. Kept boxes leave on a valid-only stream in fixed slots that
-depend only on their rank. The block is hardened in ASAP7 at 1.2 GHz as two
+rotated boxes, formed in fixed point from an exact convex clip. Kept boxes
+leave on a valid-only stream in fixed slots that depend only on their
+rank. The block is hardened in ASAP7 at 1.2 GHz as two
 levels: `nms_tile` (seven copies, 64 candidates each) under `ponderosa_nms`.
 
 The release is release 1.3, at commit `7dfe8ce`, and it stays the release
@@ -13,64 +14,65 @@ until release 1.4 is declared. It is release 1.2's layouts with one change
 of function carried by metal alone: the APB registers gain a sticky
 overflow bit in `STATUS[3]` and the register map's revision in `ID[15:8]`
 (`ID` reads `0x4E4D_0107`), made by rewiring seven cells of a spare cluster
-in release 1.2's routed top. The seven tiles stand in one row along the
-south edge under a spine along the north edge, in a die of 397.740 x
-198.720 um (79,039 um2). `make signoff` in a clean checkout of `7dfe8ce`
-gave SIGNOFF PASS at `nms_tile` and `ponderosa_nms` (release 1.2) and at
-the ECO's top, `ponderosa_nms_eco` (release 1.3), in both modes at every
-corner, and the project's own checks passed on both
-(`runs/signoff_06_release_1_3.rst`). Every figure below comes from that run
-unless its row names another.
+in release 1.2's routed top (`doc/release_1.3.rst`,
+`runs/signoff_06_release_1_3.rst`). Release 1.3 and the releases before
+it have three reset faults that the tree mends. After both resets at their minimum lengths the first
+list can run with APB values that `presetn` was about to clear,
+`LIST_STATUS` can report a list that ended during `presetn`, and
+`s_axis_tready` and the kept port go quiet one cycle late after `rst_n`
+(interface document, Resets).
 
-The tree builds one design, the base of release 1.4: release 1.3's function
-written into the RTL, on release 1.2's floorplan, flow and spares. Release
-1.4 will be a new base with the same function, interfaces, round schedule
-and latency table, and at least 15% less power on the sign-off workload.
+The tree builds one design: release 1.3's function written into the RTL
+with those three faults mended, on release 1.2's floorplan, flow and spares.
+The seven tiles stand in one row along the south edge under a spine along
+the north edge, in a die of 397.740 x 198.720 um (79,039 um2). `make
+signoff` in a clean checkout of `b61f650` gave SIGNOFF PASS at `nms_tile`
+and `ponderosa_nms` in both modes at every corner, and the project's own
+checks passed on both, each level's routed netlist proved equal to its RTL
+among them (`runs/signoff_07_resets.rst`). Every figure below comes from
+that run unless its row names another. No power change is in the tree.
 Earlier releases are rebuilt from their own commits, each in a clone under
 `build/` (Releases below).
 
-![Routed top of release 1.3: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_1_3.png)
+![Routed top at commit b61f650: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_resets.png)
 
 ## Targets and results
 
-`runs/README.rst` lists every run and its record. "Release run" is the
-whole sign-off of each level in `make signoff` of release 1.3
-(`runs/signoff_06_release_1_3.rst`), and the own checks are those that
-`make signoff` runs beside it on the same layouts. The `ponderosa_nms`
-column gives release 1.3's top (the ECO's whole run and own checks) where
-the two releases differ, and release 1.2's top has the figures of
-`doc/release_1.3.rst`. The make goals in the last column are those of
-commit `7dfe8ce`; the ECO's goals left the tree with the fold.
+`runs/README.rst` lists every run and its record. "Run" is the whole
+sign-off of each level in `make signoff` of commit `b61f650`
+(`runs/signoff_07_resets.rst`), and the own checks are those that `make
+signoff` runs beside it on the same layouts. Release 1.3's figures are in
+`doc/release_1.3.rst`.
 
 | target | limit | `nms_tile` | `ponderosa_nms` | run |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.2 ps, hold +5.8 ps (FF) | setup +46.5 ps, hold +7.8 ps (FF) | release run |
-| round (kept-box spacing) | 120 cycles | | 106 | release run, bench |
-| full list, last beat to 256th box | 31,000 cycles | | 27,042 | release run, bench |
-| kept boxes at their tabled cycle | every box | | 2,286 boxes on RTL (2,328 with release 1.3's bench), none off the table | bench, `make latency` |
-| round turnaround | 8 cycles | | 6 | release run, goal |
-| outline (goal) | 8,931 and 95,121 um2 | 8,894.4 um2 | 79,038.9 um2 | release run, goals |
+| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.2 ps, hold +5.8 ps (FF) | setup +47.9 ps, hold +8.0 ps (FF) | run |
+| round (kept-box spacing) | 120 cycles | | 106 | run, bench |
+| full list, last beat to 256th box | 31,000 cycles | | 27,042 | run, bench |
+| kept boxes at their tabled cycle | every box | | 2,329 boxes in the bench's 12 runs on RTL, none off the table | run (bench), `make latency` |
+| round turnaround | 8 cycles | | 6 | run, goal |
+| resets at their minimum lengths, alone and together | interface document, Resets | | 126 of 126 cases, from set and random start states | `make resets` |
+| outline (goal) | 8,931 and 95,121 um2 | 8,894.4 um2 | 79,038.9 um2 | run, goals |
 | die area | 90,000 um2 | | 79,039 um2 | `make targets` |
-| SLVT share | 35% | 21.2% | 11.5% | `make targets` |
+| SLVT share | 35% | 21.2% | 7.8% | `make targets` |
 | tile utilization at start, final | 70% start | 70%, 73.8% | | `make targets` |
 | channels between tiles | 10 um | | 2.004 um | `make targets` |
 | outline ratio | 2 : 1 | 54.540 x 163.080 um | 397.740 x 198.720 um (2.0015 : 1) | `make targets` |
-| static drop | 0.4% tile, 1.6% top | 0.20% | 1.50% (VSS), 1.27% (VDD) | release run |
-| placed cells, all levels | about 320,000 | 41,092 each, 130 of them spares | 19,576 own, 221 of them spares; 307,220 in all | release run |
-| spare cells: clusters, reach | every site within 30 um (release 1.2's base) | 10, 27.5 um | 17, 28.1 um in release 1.2; after release 1.3 16 complete, 52.2 um (reported) | `make targets`, `make eco-targets` |
-| change carried by metal (release 1.3) | no base layer, cell or pin changes | | 0 cells added, removed, moved or resized; 18 nets rerouted; masks M2 to M6 and V1 to V5 differ, none below M1 | release run (frozen, goals), `make eco-masks` |
-| new paths (release 1.3) | 833 ps between clocks, 5 ns output delay | | snapshot to overflow bit +555.0 ps (SS); into the bit, hold +53.8 ps (FF); read data to `apb_prdata[3]` and `[8]`, setup +4,200.2 ps (SS), hold +86.1 ps (FF) | release run |
-| decap cells, area | | 12,446, 1,911 um2 | 23,343, 5,805 um2 | flow |
-| power, func workload (decap left out) | | 22.3 mW | 258 mW | release run (estimates) |
-| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 52.4 ps, 0 of 56,418 pins over | `make targets` |
-| port skew (SS) | 41.65 ps | 8.0 ps | 14.8 ps | release run |
-| clock insertion, skew (SS) | | 287 ps, 17.8 ps | 477 ps, 30.1 ps | release run |
-| each port's own buffer at its pin | | | at most 1.9 um, scan ports too | `make targets` |
+| static drop | 0.4% tile, 1.6% top | 0.20% | 1.50% (VSS), 1.27% (VDD) | run |
+| placed cells, all levels | about 320,000 | 41,092 each, 130 of them spares | 19,305 own, 221 of them spares; 306,949 in all | run |
+| spare cells: clusters, reach | every site within 30 um | 10, 27.5 um | 17, 28.1 um | `make targets` |
+| decap cells, area | | 12,446, 1,911 um2 | 23,266, 5,824 um2 | flow |
+| power, func workload (decap left out) | | 22.3 mW | 258 mW | run (estimates) |
+| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 51.4 ps, 0 of 56,449 pins over | `make targets` |
+| port skew (SS) | 41.65 ps | 8.0 ps | 16.0 ps | run |
+| clock insertion, skew (SS) | | 287 ps, 17.8 ps | 488 ps, 25.2 ps | run |
+| each port's own buffer at its pin | | | at most 2.3 um, scan ports too | `make targets` |
 | flat timing, both netlists | no negative slack | | setup +33.2 ps (SS), hold +5.8 ps (FF), scan paths between tiles included | `make flat-timing` |
-| lines, branches covered | 90% | 99.9%, 99.9% (the tile's own bench alone: 97.2%, 96.1%) | 98.0%, 96.9% | release run |
-| mutants caught, all and control | 85%, 70% | 96.7%, 100% (the tile's own bench alone: 96.7%, 90.0%) | 90%, 75% | release run |
-| DRC, LVS | clean | 0, pass | 0, pass | release run |
-| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass; release 1.3's top LEF equal to release 1.2's | `make views-check`, `make eco-views-check` |
+| equivalence to the RTL | synthesis and routed netlists | 1_synth and 6_final proved | 1_synth and 6_final proved | `make equiv` |
+| lines, branches covered | 90% | 99.9%, 99.9% (the tile's own bench alone: 97.2%, 96.1%) | 98.0%, 96.9% | run |
+| mutants caught, all and control | 85%, 70% | 96.7%, 100% (the tile's own bench alone: 96.7%, 90.0%) | 90%, 75% | run |
+| DRC, LVS | clean | 0, pass | 0, pass | run |
+| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass | `make views-check` |
 
 ## Releases
 
@@ -93,15 +95,27 @@ so that no newer lock stands beside it, for example release 1.3:
 
 Closed:
 - Specification, reference model, vectors, RTL of both levels, top-level
-  testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with one
-  change since, the scan entry flops (specification, RTL freeze). Releases
-  1.1 and 1.2 change no RTL, constraint, bench or vector. Release 1.3's
-  change of function was a patch of the frozen RTL and bench, applied by
-  its ECO; the tree now holds it in the RTL and the bench (`7997b9d`), and
-  its four planted faults are the top's configuration's.
-- `nms_tile` and `ponderosa_nms` (release 1.2) and the ECO's top
-  `ponderosa_nms_eco` (release 1.3): whole sign-off passes in both modes at
-  every corner from a clean checkout (release run), and nothing is pending.
+  testbench and the tile's unit testbench; RTL frozen at `f9d6c5e`, with the
+  scan entry flops changed since (specification, RTL freeze). Releases 1.1
+  and 1.2 change no RTL, constraint, bench or vector. Release 1.3's change
+  of function was a patch of the frozen RTL and bench, applied by its ECO;
+  the tree holds it in the RTL and the bench (`7997b9d`), and its four
+  planted faults are the top's configuration's. The reset mends
+  (`368518d`) change the top's RTL alone, and their three planted faults
+  join those.
+- `nms_tile` and `ponderosa_nms` of the tree: whole sign-off passes in both
+  modes at every corner from a clean checkout of `b61f650`, and nothing is
+  pending. Releases 1.2 and 1.3 passed theirs at their own commits.
+- The reset faults of release 1.3: the core watches the APB side's reset
+  through synchronizers of its own and takes no copy or snapshot that the
+  `pclk` side started before its reset acted, and `s_axis_tready` and the
+  kept port are 0 from the fifth cycle of `rst_n`. The reset bench (`make
+  resets`) applies both resets at their minimum lengths, alone and
+  together, from set and random start states, and each patch that undoes a
+  mend fails it (`doc/verification.rst`, Resets at their minimum lengths).
+- Each level's routed netlist (6_final) is proved equal to its RTL in CI
+  and in `make signoff`, beside its synthesis netlist, and the scan shift
+  simulation runs on it.
 - Release 1.3, the first change carried by metal: the ECO stage rewires
   spare cluster 11 on release 1.2's routed top, with no cell added, removed,
   moved or resized and only the 18 touched nets rerouted; its netlist is
@@ -130,8 +144,9 @@ Closed:
   sign-off does, and its final slack equals sign-off's within 0.1 ps at both
   levels (`runs/top_06_flow_timing.rst`,
   `runs/top_07_port_buffers_and_extraction.rst`).
-- The project's own checks: equivalence of both levels' netlists, the
-  four-state reset simulation, scan shift through every chain, flat timing
+- The project's own checks: equivalence of both levels' synthesis and
+  routed netlists, the four-state reset simulation, the reset bench, scan
+  shift through every chain, flat timing
   across the hierarchy, the latency table, the targets above, the spares'
   count, reach, placement and clocks; each is seen failing on a bad input
   (`make checks-bad`).
@@ -142,16 +157,23 @@ Closed:
 
 Open and listed:
 - Release 1.4's power: at most 219.63 mW at the top and 18.92 mW at the
-  tile on the sign-off workload, against the folded base's 258.32 and
-  22.26 mW. The breakdown (`runs/power_01_breakdown.rst`) and the split
-  between the tiles and the SRAM clocks (specification, Power) are made;
-  no power change is in the tree yet.
-- On the folded base, the top's flow reads setup +4.2 ps after routing on
-  `s_axis_tlast` to `s_axis_tready` (release 1.3: +46.5 ps in sign-off),
-  a change of the top's synthesis; no whole sign-off run was made on it.
-- The top's Liberty model reads the `pclk` ports' hold up to 15.0 ps
-  (`apb_prdata[8]`, slow) and `apb_prdata[1]`'s setup 7.0 ps short of the
-  routed top, and the tile's model `kept_start`'s hold 7.4 ps short:
+  tile on the sign-off workload, against 258.30 and 22.26 mW now. The
+  breakdown (`runs/power_01_breakdown.rst`) and the split between the tiles
+  and the SRAM clocks (specification, Power) are made; no power change is in
+  the tree.
+- Release 1.3 and the releases before it keep the reset faults above; they
+  are mended in the tree only.
+- tool: sign-off's register match numbers the divider's one-bit unpacked
+  arrays from the other end, so 17 of the tile's divider registers
+  (`full_chain[0]` and the quotient) stand under `[[retimed]]` with that
+  reason. They rest on `make equiv`'s proof of the routed tile, which fails
+  with `quotient[0]`'s D tied low (`doc/verification.rst`, Equivalence).
+  Sign-off's `rtl` check leaves 722 of the tile's compare points, outside
+  the divider, to its random runs.
+- The reset bench runs on the RTL only, and its power-up cases rest on the
+  simulator's two-state start, which the simulator marks as a trial.
+- The top's Liberty model reads `apb_prdata[9]`'s hold 6.7 ps short of the
+  routed top (slow), and the tile's model `kept_start`'s hold 7.4 ps short:
   pessimistic, cause not found (`doc/views.rst`). The models' power was not
   compared.
 - Static drop, power and every path through an SRAM are estimates: the SRAM
@@ -161,9 +183,6 @@ Open and listed:
   its supply straps, and the top's M6 straps are centred there
   (`runs/signoff_03_row_before_switch.rst`). Power leaves the decap cells
   out: the kit gives them no Liberty view.
-- Release 1.3's top model reads `apb_prdata[0]` and `apb_prdata[1]`'s setup
-  14.9 ps short of the routed top (7.0 ps in release 1.2): pessimistic,
-  cause not found (`doc/views.rst`).
 - The bench does not test deterministically that a word which
   `LIST_STATUS` skips leaves `STATUS[3]` alone, since at the ports it
   cannot be told from a word taken and replaced between two reads
@@ -187,11 +206,12 @@ The test command, which CI runs from `.ci/run`, is
 It runs the design, bench, coverage and mutant checks of both levels, the
 layout flow of both levels through detailed routing, the early sign-off of
 both placed levels, the slack, routing, placement and goal checks of both
-routed levels, the equivalence of each level's netlists to the RTL and the
-four-state reset simulation, and compares the layouts with
-`runs/layout_hashes.txt`. Run as CI runs it (`.ci/run` in a clean clone
-with an empty environment), it took 25 minutes on this machine at commit
-`3497991`, with 30 of 30 layout files equal to the folded base's build.
+routed levels, the equivalence of each level's synthesis and routed
+netlists to the RTL, the four-state reset simulation and the reset bench,
+and compares the layouts with `runs/layout_hashes.txt`. Run as CI runs it
+(`.ci/run` in a clean clone with an empty environment), it took 12
+minutes on this machine at commit `bea1693`, with 30 of 30 layout files
+equal to those of the run above.
 
 To sign off and hand over, from a clean checkout:
 
@@ -201,13 +221,15 @@ To sign off and hand over, from a clean checkout:
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off of both levels (`signoff run --record`, which writes
 `runs/signoff.csv`), with the project's own checks beside it: equivalence,
-four-state reset simulation, the latency table, scan shift simulation of
+four-state reset simulation, the reset bench, the latency table, scan shift
+simulation of
 both levels, flat timing across the hierarchy and the targets that sign-off
 does not measure. It also writes `runs/layout_hashes.txt`. `make views`
 writes the hand-off views into `build/views`, and `make views-check` times
 them against the routed layouts and the whole runs (`doc/views.rst`).
 `make checks-bad` shows each of the project's own checks failing on a bad
-input.
+input. `make reset-figures` measures the reset figures of the interface
+document at the ports (about 5 minutes, not part of CI).
 
 The flow keeps two settings from earlier releases: `SPARES=no` leaves out
 the spare cells and decap (build folder `build/row`), and
