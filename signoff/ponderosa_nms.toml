@@ -99,9 +99,9 @@ reason = "configured and busy levels, clk to pclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.shadow_thresh", "u_apb.shadow_decay", "u_apb.shadow_kept_limit"]
-to = ["u_apb.core_thr", "u_apb.core_k", "u_apb.core_limit"]
-reason = "configuration shadow, frozen while its request is high; the core captures it on the synchronized request"
+from = ["u_apb.shadow_thresh", "u_apb.shadow_decay", "u_apb.shadow_kept_limit", "u_apb.shadow_held"]
+to = ["u_apb.core_thr", "u_apb.core_k", "u_apb.core_limit", "u_apb.core_cfg_valid"]
+reason = "configuration shadow and its held-image bit, frozen while the request is high; the core captures them on the synchronized request, the bit into whether the core holds a configuration"
 
 [[crossing]]
 scheme = "qualified"

@@ -60,13 +60,18 @@ module nms_apb
   logic [15:0]              thresh;
   logic [7:0]               decay;
   logic [9:0]               kept_limit;
+  logic [15:0]              held_thresh;
+  logic [7:0]               held_decay;
+  logic [9:0]               held_kept_limit;
   logic [15:0]              shadow_thresh;
   logic [7:0]               shadow_decay;
   logic [9:0]               shadow_kept_limit;
+  logic                     shadow_held;       // the shadow carries the held image
   logic                     copy_request;
   logic                     copy_due;          // a copy must follow
   logic                     write_waiting;     // a write not yet in the shadow
   logic                     write_sent;        // the shadow in flight carries a write
+  logic                     held_waiting;      // a write made before presetn not yet in the shadow
   logic                     copy_pending;
   logic                     copy_idle;
   logic                     copy_start;
@@ -160,12 +165,33 @@ module nms_apb
     end
   end
 
+  // HELD IMAGE
+  // presetn clears the registers while a write may still wait for the copy
+  // in flight. The image of the registers as they stood when the reset acted
+  // is kept, so that such a write still reaches the core.
+  always_ff @(posedge pclk) begin
+    if (preset_n) begin
+      held_thresh <= thresh;
+      held_decay <= decay;
+      held_kept_limit <= kept_limit;
+      if (write_enable) begin
+        if (word_hit[THRESH])
+          held_thresh <= apb_pwdata[15:0];
+        if (word_hit[DECAY])
+          held_decay <= apb_pwdata[7:0];
+        if (word_hit[KEPT_LIMIT])
+          held_kept_limit <= apb_pwdata[9:0];
+      end
+    end
+  end
+
   // CONFIGURATION COPY, APB SIDE
   // No synchronizer here takes a reset, so that each side sees the other's
   // true state as soon as its own reset ends.
-  // A presetn alone drops the request, and the fresh copy waits for the
-  // acknowledge to fall, which the core clock brings about within four of its
-  // cycles, long before the reset ends.
+  // While presetn is asserted and the core holds a configuration, the
+  // handshake goes on and sends a write made before the reset from the held
+  // image. Once the core has none, the reset clears the handshake, since the
+  // core will need the reset values.
   nms_sync u_config_ack_sync (
     .clk(pclk),
     .rst_n(1'b1),
@@ -174,14 +200,21 @@ module nms_apb
   );
 
   assign copy_idle = !copy_request && !config_ack_synced;
-  assign copy_start = copy_idle && (copy_due || !configured_synced);
+  assign copy_start = copy_idle && (preset_n ? (copy_due || !configured_synced)
+                                             : (configured_synced && (write_waiting || held_waiting)));
 
   always_ff @(posedge pclk) begin
     if (!preset_n) begin
-      copy_request <= 1'b0;
+      if (!configured_synced)
+        copy_request <= 1'b0;
+      else if (copy_start)
+        copy_request <= 1'b1;
+      else if (copy_request && config_ack_synced)
+        copy_request <= 1'b0;
       copy_due <= 1'b1;
       write_waiting <= 1'b0;
       write_sent <= 1'b0;
+      held_waiting <= configured_synced && (write_waiting || held_waiting) && !copy_start;
     end else begin
       if (copy_start) begin
         copy_request <= 1'b1;
@@ -192,6 +225,7 @@ module nms_apb
       end
       copy_due <= config_write || (copy_due && !copy_start);
       write_waiting <= config_write || (write_waiting && !copy_start);
+      held_waiting <= 1'b0;
     end
   end
 
@@ -200,9 +234,10 @@ module nms_apb
   // The shadow has no reset, so that it never moves under a capture.
   always_ff @(posedge pclk) begin
     if (copy_start) begin
-      shadow_thresh <= thresh;
-      shadow_decay <= decay;
-      shadow_kept_limit <= kept_limit;
+      shadow_thresh <= preset_n ? thresh : held_thresh;
+      shadow_decay <= preset_n ? decay : held_decay;
+      shadow_kept_limit <= preset_n ? kept_limit : held_kept_limit;
+      shadow_held <= !preset_n;
     end
   end
 
@@ -210,8 +245,8 @@ module nms_apb
   // For two pclk edges after presetn falls, the pclk side still starts copies
   // and captures snapshots from the state that its reset is about to clear.
   // The core sees the pin through a synchronizer of its own, which is far
-  // quicker, and the pclk side's release through another, and takes no copy
-  // and sends no snapshot between the two.
+  // quicker, and the pclk side's release through another. Between the two it
+  // sends no snapshot, and takes a copy only while it holds a configuration.
   nms_sync #(
     .WIDTH(2)
   ) u_apb_reset_sync (
@@ -226,6 +261,8 @@ module nms_apb
   // CONFIGURATION COPY, CORE SIDE
   // After rst_n alone the core acknowledges without taking a request raised
   // before its reset, and configuration needed then calls for a fresh copy.
+  // A core without a configuration lets a copy of the held image pass, since
+  // it needs the reset values.
   nms_sync u_copy_request_sync (
     .clk(clk),
     .rst_n(1'b1),
@@ -233,7 +270,7 @@ module nms_apb
     .q(copy_request_synced)
   );
 
-  assign config_capture = copy_request_synced && !config_ack && config_armed && apb_up;
+  assign config_capture = copy_request_synced && !config_ack && config_armed && (apb_up || core_cfg_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,12 +282,12 @@ module nms_apb
       core_cfg_valid <= 1'b0;
     end else begin
       config_ack <= copy_request_synced;
-      config_armed <= apb_up && (config_armed || !copy_request_synced);
+      config_armed <= (apb_up || core_cfg_valid) && (config_armed || !copy_request_synced);
       if (config_capture) begin
         core_thr <= shadow_thresh;
         core_k <= shadow_decay;
         core_limit <= shadow_kept_limit;
-        core_cfg_valid <= 1'b1;
+        core_cfg_valid <= core_cfg_valid || !shadow_held;
       end
     end
   end
