@@ -90,6 +90,7 @@ module nms_resets_tb;
     int end_cycle;
     int kept_seen;               // words on the port with this list's tag
     int kept_right;              // of them, the expected word at its tabled cycle
+    int tag;
 
     function new(string name);
       this.name = name;
@@ -262,6 +263,12 @@ module nms_resets_tb;
   int accept_cycles[$];
   int kept_cycles[$];
 
+  // With open_config set no word is expected in advance: every kept word is
+  // recorded, and the test judges them once the list can have ended.
+  bit open_config;
+  int open_cycles[$];
+  bit [95:0] open_words[$];
+
   // Quiet port from c0 + quiet_after to tready's rise
   int quiet_ready;
   int quiet_valid;
@@ -303,11 +310,13 @@ module nms_resets_tb;
     list.last_cycle = c;
     list.end_cycle = c + TABLE_A + list.count * TABLE_L;
     tag_lists[tag] = list;
-    foreach (list.kept[r]) begin
-      expect_cycle.push_back(c + TABLE_A + r * TABLE_L);
-      expect_word.push_back({6'(tag), list.kept[r][89:0]});
-      expect_list.push_back(list);
-    end
+    list.tag = tag;
+    if (!open_config)
+      foreach (list.kept[r]) begin
+        expect_cycle.push_back(c + TABLE_A + r * TABLE_L);
+        expect_word.push_back({6'(tag), list.kept[r][89:0]});
+        expect_list.push_back(list);
+      end
   endfunction
 
   // STREAM MONITOR
@@ -406,6 +415,10 @@ module nms_resets_tb;
           fail($sformatf("%s rank %0d: saw %024x, expected %024x", expect_list[0].name, expect_word[0][89:80], data, expect_word[0]));
         else
           expect_list[0].kept_right++;
+      end
+      else if (valid === 1'b1 && open_config) begin
+        open_cycles.push_back(cycle);
+        open_words.push_back(data);
       end
       else if (valid === 1'b1) begin
         fail($sformatf("kept word %024x at edge %0d, none due", data, cycle));
@@ -1022,6 +1035,285 @@ module nms_resets_tb;
                         quiet_ready, quiet_valid, quiet_data, quiet_accepts, quiet_first));
   endtask
 
+  // WRITE BEFORE PRESETN
+  // One to three writes complete back to back, the last at pclk edge w.
+  // presetn falls fall_ns after w and is sampled low by `low` edges, and the
+  // list's first beat is offered at the first clk edge from beat_after pclk
+  // cycles after w. The copy of the reset values counts as a write of all
+  // three registers at e1 + 2.
+  localparam int RULE_CYCLES = 10;
+
+  int write_index[$];            // 0 THRESH, 1 DECAY, 2 KEPT_LIMIT
+  int write_value[$];
+  longint write_ps[$];
+
+  function automatic void log_write(int index, int value, longint done_ps);
+    write_index.push_back(index);
+    write_value.push_back(value);
+    write_ps.push_back(done_ps);
+  endfunction
+
+  // A write completed after the first beat cannot be in the copy that the
+  // list takes, so only writes up to the first beat are allowed.
+  function automatic void allowed_values(int index, longint first_ps, ref int values[$]);
+    longint bound;
+    int base;
+
+    bound = first_ps - RULE_CYCLES * PCLK_PS;
+    base = -1;
+    foreach (write_index[i])
+      if (write_index[i] == index && write_ps[i] <= bound && (base < 0 || write_ps[i] >= write_ps[base]))
+        base = i;
+    values.delete();
+    if (base >= 0)
+      values.push_back(write_value[base]);
+    foreach (write_index[i])
+      if (write_index[i] == index && write_ps[i] > bound && write_ps[i] <= first_ps
+          && !(write_value[i] inside {values}))
+        values.push_back(write_value[i]);
+  endfunction
+
+  function automatic void logged_values(int index, ref int values[$]);
+    values.delete();
+    foreach (write_index[i])
+      if (write_index[i] == index && !(write_value[i] inside {values}))
+        values.push_back(write_value[i]);
+  endfunction
+
+  function automatic string values_text(int values[$], int index);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, i == 0 ? "" : " ", index == 0 ? $sformatf("%04x", values[i])
+                                     : index == 1 ? $sformatf("%02x", values[i]) : $sformatf("%0d", values[i])};
+    return {"{", text, "}"};
+  endfunction
+
+  function automatic string scores_text(bit [95:0] words[$]);
+    string text;
+    text = $sformatf("%0d", words.size());
+    if (words.size() != 0) begin
+      text = {text, " ("};
+      foreach (words[i])
+        text = {text, i == 0 ? "" : " ", $sformatf("%04x", words[i][79:64])};
+      text = {text, ")"};
+    end
+    return text;
+  endfunction
+
+  // Whether the recorded words are those of the list under one configuration
+  function automatic bit open_words_match(reset_list list, int thresh, int limit, output string kept_text);
+    reset_list option;
+    bit [95:0] wanted[$];
+    bit same;
+
+    option = new("option");
+    option.beats = list.beats;
+    option.expect_under(16'(thresh), 10'(limit));
+    foreach (option.kept[r])
+      wanted.push_back({6'(list.tag), option.kept[r][89:0]});
+    kept_text = scores_text(wanted);
+    same = wanted.size() == open_words.size();
+    foreach (wanted[r])
+      if (same && wanted[r] !== open_words[r])
+        same = 0;
+    return same;
+  endfunction
+
+  task automatic test_write_before_presetn();
+    reset_list list;
+    string order;
+    int order_index[$];
+    bit [11:0] address[3];
+    int written[3];
+    int start[3];
+    int reset_value[3];
+    real fall_ns;
+    int low_cycles;
+    int beat_after;
+    longint w_ps;
+    longint fall_ps;
+    longint target_ps;
+    longint first_ps;
+    longint high_ps;
+    int target_cycle;
+    int index;
+    int thresh_values[$];
+    int decay_values[$];
+    int limit_values[$];
+    int every_thresh[$];
+    int every_limit[$];
+    string kept_text;
+    string options;
+    string matched;
+    string others;
+    int end_cycle;
+    real end_time;
+    bit [31:0] data;
+
+    watchdog_ns = 8000.0;
+    if (!$value$plusargs("writes=%s", order))
+      order = "t";
+    if (!$value$plusargs("thresh=%h", written[0]))
+      written[0] = 16'h8F36;
+    if (!$value$plusargs("decay=%h", written[1]))
+      written[1] = 8'hF8;
+    if (!$value$plusargs("limit=%d", written[2]))
+      written[2] = 2;
+    if (!$value$plusargs("start_thresh=%h", start[0]))
+      start[0] = RESET_THRESH;
+    if (!$value$plusargs("start_decay=%h", start[1]))
+      start[1] = RESET_DECAY;
+    if (!$value$plusargs("start_limit=%d", start[2]))
+      start[2] = RESET_LIMIT;
+    if (!$value$plusargs("fall_ns=%f", fall_ns))
+      fall_ns = 0.7;
+    if (!$value$plusargs("low=%d", low_cycles))
+      low_cycles = 60;
+    if (!$value$plusargs("beat_after=%d", beat_after))
+      beat_after = 16;
+    address = '{ADDR_THRESH, ADDR_DECAY, ADDR_LIMIT};
+    reset_value = '{RESET_THRESH, RESET_DECAY, RESET_LIMIT};
+    written = '{written[0] & 16'hFFFF, written[1] & 8'hFF, written[2] & 10'h3FF};
+
+    // Case checks
+    for (int i = 0; i < order.len(); i++) begin
+      index = order.getc(i) == "t" ? 0 : order.getc(i) == "d" ? 1 : order.getc(i) == "l" ? 2 : -1;
+      foreach (order_index[j])
+        if (order_index[j] == index)
+          index = -1;
+      if (index < 0)
+        verdict($sformatf("case: writes '%s' must name each of t, d and l at most once", order));
+      order_index.push_back(index);
+    end
+    if (order_index.size() == 0)
+      verdict("case: no write");
+    if (written[0] < 16'h0092 || written[0] > 16'hFF6F)
+      verdict($sformatf("case: THRESH %04x leaves no room for the scores either side", written[0]));
+    if (low_cycles < APB_RESET_CYCLES)
+      verdict($sformatf("case: presetn of %0d pclk cycles is below the minimum", low_cycles));
+    if (fall_ns <= 0.0 || beat_after < 1)
+      verdict("case: presetn and the first beat must come after w");
+    if (errors != 0)
+      finish_case();
+
+    // Four scores at or above the written threshold and four just below, in turn
+    list = new("list of 8");
+    for (int i = 0; i < 8; i++)
+      list.beats.push_back({i % 2 == 0 ? 16'(written[0] + 16'h0090 - (i / 2) * 16'h0030)
+                                       : 16'(written[0] - 16'h0001 - (i / 2) * 16'h0030), grid_box(i)});
+
+    power_up();
+    configure(16'(start[0]), 8'(start[1]), 10'(start[2]));
+    for (int i = 0; i < 3; i++)
+      log_write(i, start[i], longint'(last_write_time * 1000.0 + 0.5));
+    open_config = 1;
+
+    // Writes
+    foreach (order_index[i]) begin
+      reg_write(address[order_index[i]], written[order_index[i]]);
+      log_write(order_index[i], written[order_index[i]], longint'(last_write_time * 1000.0 + 0.5));
+      if (i > 0 && write_ps[$] != write_ps[write_ps.size() - 2] + 2 * PCLK_PS)
+        verdict("case: the writes do not complete at every second pclk edge");
+    end
+    w_ps = write_ps[$];
+    fall_ps = w_ps + longint'(fall_ns * 1000.0 + 0.5);
+    target_ps = w_ps + longint'(beat_after) * PCLK_PS;
+    target_cycle = int'((target_ps - (CLK_PS - CLK_PS / 2) + CLK_PS - 1) / CLK_PS) + 1;
+    if (clk_margin_ps(fall_ps) < 20)
+      verdict($sformatf("case: presetn falls %0d ps from a clk edge", clk_margin_ps(fall_ps)));
+    if (errors != 0)
+      finish_case();
+
+    fork
+      begin
+        #((fall_ps - now_ps()) / 1000.0);
+        presetn_pulse(low_cycles);
+      end
+      begin
+        wait_cycle(target_cycle - 1);
+        @(negedge clk);
+        send_queue.push_back(list);
+        offering = 1;
+        stream_drive();
+      end
+    join
+
+    // Every word the list can keep, and two rounds more
+    wait_taken(list);
+    wait_cycle(list.last_cycle + TABLE_A + 10 * TABLE_L);
+    offering = 0;
+    first_ps = longint'(list.first_time * 1000.0 + 0.5);
+    high_ps = longint'(apb_high_time * 1000.0 + 0.5);
+    if ((high_ps - w_ps) / PCLK_PS - (fall_ps - w_ps + PCLK_PS - 1) / PCLK_PS != low_cycles)
+      verdict("case: presetn is not sampled low by the given number of edges");
+    for (int i = 0; i < 3; i++)
+      log_write(i, reset_value[i], high_ps + 2 * PCLK_PS);
+    note($sformatf("writes %s complete by w; presetn falls w + %0.3f ns, e0 = w + %0d, e1 = w + %0d; first beat at w + %0.2f pclk cycles",
+                   order, fall_ns, (fall_ps - w_ps + PCLK_PS - 1) / PCLK_PS, (high_ps - w_ps) / PCLK_PS,
+                   real'(first_ps - w_ps) / PCLK_PS));
+    if (list.first_cycle != target_cycle)
+      note($sformatf("first beat offered for edge %0d and taken at %0d", target_cycle, list.first_cycle));
+
+    // Allowed configurations
+    allowed_values(0, first_ps, thresh_values);
+    allowed_values(1, first_ps, decay_values);
+    allowed_values(2, first_ps, limit_values);
+    note($sformatf("allowed THRESH %s DECAY %s KEPT_LIMIT %s", values_text(thresh_values, 0),
+                   values_text(decay_values, 1), values_text(limit_values, 2)));
+
+    // Kept words
+    foreach (open_words[i]) begin
+      $display("RESETS WORD rank %0d at tlast + %0d: %024x", i, open_cycles[i] - list.last_cycle, open_words[i]);
+      if (open_words[i][95:90] != list.tag || open_words[i][89:80] != i
+          || open_cycles[i] != list.last_cycle + TABLE_A + i * TABLE_L)
+        verdict($sformatf("kept word %024x at tlast + %0d, rank %0d of tag %0d due at tlast + %0d",
+                          open_words[i], open_cycles[i] - list.last_cycle, i, list.tag, TABLE_A + i * TABLE_L));
+    end
+    matched = "";
+    options = "";
+    foreach (thresh_values[t])
+      foreach (limit_values[l]) begin
+        if (open_words_match(list, thresh_values[t], limit_values[l], kept_text) && matched == "")
+          matched = $sformatf("THRESH %04x KEPT_LIMIT %0d", thresh_values[t], limit_values[l]);
+        options = {options, options == "" ? "" : ", ",
+                   $sformatf("THRESH %04x KEPT_LIMIT %0d keeps %s", thresh_values[t], limit_values[l], kept_text)};
+      end
+    // Values written at other times that give the same words
+    logged_values(0, every_thresh);
+    logged_values(2, every_limit);
+    others = "";
+    foreach (every_thresh[t])
+      foreach (every_limit[l])
+        if (!(every_thresh[t] inside {thresh_values} && every_limit[l] inside {limit_values})
+            && open_words_match(list, every_thresh[t], every_limit[l], kept_text))
+          others = {others, others == "" ? "" : ", ", $sformatf("THRESH %04x KEPT_LIMIT %0d", every_thresh[t], every_limit[l])};
+    if (matched != "")
+      note($sformatf("kept %s as under %s%s", scores_text(open_words), matched,
+                     others == "" ? "" : {", the same as under the disallowed ", others}));
+    else
+      verdict($sformatf("kept %s%s, none of the allowed: %s", scores_text(open_words),
+                        others == "" ? "" : {", as under ", others}, options));
+
+    // The count in LIST_STATUS, where the list ends clear of k1 + 1
+    end_cycle = list.last_cycle + TABLE_A + open_words.size() * TABLE_L;
+    end_time = cycle_time(end_cycle);
+    #(STATUS_WAIT_NS);
+    reg_read(ADDR_LIST_STATUS, data);
+    if (end_time > apb_high_time + PCLK_NS + 3.0 * CLK_PS / 1000.0) begin
+      note($sformatf("LIST_STATUS %08x", data));
+      if (data[31] !== 1'b0 || data[25:16] !== 10'(open_words.size()))
+        verdict($sformatf("LIST_STATUS read %08x, kept count %0d and no overflow expected", data, open_words.size()));
+    end
+    else if (end_time <= apb_high_time + PCLK_NS) begin
+      note($sformatf("the list ends during presetn, LIST_STATUS %08x", data));
+      if (data !== 32'h0)
+        verdict($sformatf("LIST_STATUS read %08x after a list that ended during presetn, 0 expected", data));
+    end
+    else
+      note($sformatf("the list ends about k1 + 1, LIST_STATUS %08x not judged", data));
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -1037,6 +1329,7 @@ module nms_resets_tb;
     await_ready = 0;
     ready_cycle = -1;
     tags_accepted = 0;
+    open_config = 0;
     current = null;
     offering = 0;
     quiet_ready = 0;
@@ -1106,6 +1399,7 @@ module nms_resets_tb;
       "in_operation_overlap": test_in_operation_overlap();
       "list_status_presetn": test_list_status_presetn();
       "rst_n_fifth_cycle": test_rst_n_fifth_cycle();
+      "write_before_presetn": test_write_before_presetn();
       default: verdict({"unknown test ", test_name});
     endcase
     finish_case();

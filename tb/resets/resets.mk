@@ -14,7 +14,7 @@ MODEL_LIST = rtl/models.f
 CASE_LIMIT_S = 120
 SUMMARY = python3 tb/resets/summary.py
 
-TESTS = power_up_overlap in_operation_overlap list_status_presetn rst_n_fifth_cycle
+TESTS = power_up_overlap in_operation_overlap list_status_presetn rst_n_fifth_cycle write_before_presetn
 
 # CASES
 # A case is its test and the bench's plusargs, joined by ~ and with @ for =,
@@ -47,7 +47,36 @@ LIST_STATUS_CASES = $(foreach phase,1.1 3.7 6.3 8.9,list_status_presetn~pclk_pha
 FIFTH_CYCLE_CASES = $(foreach rank,0 1 2 3,rst_n_fifth_cycle~kept_rank@$(rank)) \
   $(foreach after,8 80 185 290,rst_n_fifth_cycle~beat_after@$(after))
 
-CASES = $(POWER_UP_CASES) $(OPERATION_CASES) $(LIST_STATUS_CASES) $(FIFTH_CYCLE_CASES)
+# writes@ names the registers written back to back (t THRESH, d DECAY, l
+# KEPT_LIMIT), the last completing at pclk edge w. presetn falls fall_ns
+# after w for low pclk edges, and the first beat is offered beat_after pclk
+# cycles after w. start_ values replace the landed reset values. Under
+# KEPT_LIMIT 2 the threshold is seen only where the landed one lies between
+# the two top scores.
+WRITE_ONE = write_before_presetn~writes@t~thresh@8f36
+WRITE_THREE = write_before_presetn~writes@tdl~thresh@4e20~decay@f8~limit@2
+WRITE_LAST_THRESH = write_before_presetn~writes@ldt~thresh@9c40~decay@f8~limit@2~start_thresh@9cb0
+WRITE_FROM_OTHER = write_before_presetn~writes@tdl~thresh@7530~decay@f8~limit@2~start_thresh@74f0~start_limit@3
+WRITE_CASES = \
+  $(foreach after,10 11 16 20 30 45,$(WRITE_ONE)~fall_ns@0.7~low@60~beat_after@$(after)) \
+  $(foreach phase,1.1 6.3 8.9,$(WRITE_ONE)~fall_ns@0.7~low@60~beat_after@16~pclk_phase_ns@$(phase)) \
+  $(foreach fall,10.7 20.7 40.7 60.7,$(WRITE_ONE)~fall_ns@$(fall)~low@60~beat_after@16) \
+  $(foreach after,11 30,$(WRITE_ONE)~start_thresh@8ef6~fall_ns@0.7~low@60~beat_after@$(after)) \
+  $(foreach fall,0.7 10.7,$(foreach after,11 16 20 30,$(WRITE_THREE)~fall_ns@$(fall)~low@60~beat_after@$(after))) \
+  $(foreach fall,20.7 30.7 40.7 60.7,$(WRITE_THREE)~fall_ns@$(fall)~low@60~beat_after@16) \
+  $(foreach after,11 16 30,$(WRITE_LAST_THRESH)~fall_ns@0.7~low@60~beat_after@$(after)~pclk_phase_ns@6.3) \
+  $(WRITE_LAST_THRESH)~fall_ns@10.7~low@60~beat_after@20~pclk_phase_ns@1.1 \
+  write_before_presetn~writes@tld~thresh@7530~decay@f8~limit@2~fall_ns@0.7~low@60~beat_after@16~pclk_phase_ns@8.9 \
+  $(foreach after,10 13 16 17 20 25,$(WRITE_FROM_OTHER)~fall_ns@0.7~low@4~beat_after@$(after)) \
+  $(foreach after,10 16 17 18 25,$(WRITE_FROM_OTHER)~fall_ns@10.7~low@4~beat_after@$(after)) \
+  $(foreach after,12 17,$(WRITE_ONE)~fall_ns@0.7~low@4~beat_after@$(after)~pclk_phase_ns@6.3) \
+  $(foreach after,75 90,$(WRITE_FROM_OTHER)~fall_ns@0.7~low@60~beat_after@$(after)) \
+  $(WRITE_FROM_OTHER)~fall_ns@10.7~low@60~beat_after@76 \
+  $(WRITE_FROM_OTHER)~fall_ns@0.7~low@4~beat_after@19 \
+  $(WRITE_FROM_OTHER)~fall_ns@10.7~low@4~beat_after@20 \
+  $(WRITE_ONE)~fall_ns@0.7~low@60~beat_after@75~pclk_phase_ns@8.9
+
+CASES = $(POWER_UP_CASES) $(OPERATION_CASES) $(LIST_STATUS_CASES) $(FIFTH_CYCLE_CASES) $(WRITE_CASES)
 cases_of = $(foreach case,$(CASES),$(if $(filter $(1),$(firstword $(subst ~, ,$(case)))),$(case)))
 
 case_words = $(subst ~, ,$(1))
