@@ -492,7 +492,7 @@ Resets at their minimum lengths
 result at the ports against the interface document's Resets table. Its lists
 are of boxes far apart, with distinct scores, so that the kept count, order
 and scores show which threshold and kept limit a list ran with. ``make
-resets`` runs 126 cases, one simulation each, under a time limit each, and
+resets`` runs 177 cases, one simulation each, under a time limit each, and
 prints one line a case, one a test and ``RESETS PASS`` or ``RESETS FAIL``;
 a case that leaves no verdict line fails.
 
@@ -527,6 +527,16 @@ a case that leaves no verdict line fails.
        sampled low at c0, placed so that a kept box or a beat falls at
        c0 + 5. ``s_axis_tready``, ``m_kept_valid`` and ``m_kept_data`` must
        be 0 at every edge from c0 + 5, and no beat may be taken there.
+   * - ``write_before_presetn``
+     - 51
+     - one to three configuration writes complete back to back, the last
+       at ``pclk`` edge w. ``presetn`` falls 0.7 to 60.7 ns after w for 4
+       or 60 ``pclk`` cycles, and a list of 8 boxes, scored just above and
+       just below the written threshold in turn, starts 10 to 90 ``pclk``
+       cycles after w. Its kept words, and the count in ``LIST_STATUS``,
+       must be those of a configuration that the 10-cycle write rule allows
+       for each register, with the copy of the reset values taken as a
+       write at e1 + 2.
 
 The simulator starts four-state, where an unknown condition takes the
 ``else`` branch and hides the stale copy of the power-up case, so 84 of the
@@ -541,7 +551,55 @@ registers (commit ``2c1d929``), every test failed: 25 of the 108 power-up
 cases and all 6 in-operation cases ran the list with the stale values,
 ``LIST_STATUS`` read the second list's word ``0x0002_0002`` after the
 release, and at c0 + 5 ``s_axis_tready`` was 1, a beat was taken and a due
-kept box left. On the mended RTL all 126 cases pass in about a minute.
+kept box left. On the mended RTL the first four tests pass all 126 of
+their cases.
+
+``write_before_presetn`` fails 27 of its 51 cases on the same RTL, so
+``make resets`` ends with ``RESETS FAIL`` (177 cases in 96 s, this test
+alone in 10 s). A write is lost when ``presetn`` falls before the copy that
+carries it has reached the core, and the list then runs with the values
+from before the write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - writes, ``presetn`` after w
+     - first beat after w
+     - allowed
+     - kept
+   * - ``THRESH`` 0x8F36 at w, 0.7 or 10.7 ns
+     - 10 to 45 cycles
+     - 4 (``THRESH`` 0x8F36)
+     - 8, as under ``THRESH`` 0 from before the write (6 where 0x8EF6
+       had landed)
+   * - ``THRESH`` 0x4E20, ``DECAY``, ``KEPT_LIMIT`` 2 at w - 4, w - 2, w;
+       0.7 to 30.7 ns
+     - 11 to 30 cycles
+     - 2
+     - 4, as under the new ``THRESH`` and ``KEPT_LIMIT`` 256
+   * - ``KEPT_LIMIT`` 2, ``DECAY``, ``THRESH`` 0x9C40 (landed 0x9CB0);
+       0.7 or 10.7 ns
+     - 11 to 30 cycles
+     - 2
+     - 1, as under ``THRESH`` 0x9CB0
+   * - ``THRESH``, ``KEPT_LIMIT`` 2, ``DECAY``; 0.7 ns
+     - 16 cycles
+     - 2
+     - 4, ``KEPT_LIMIT`` written at w - 2 lost
+
+A single write survives a fall 20.7 ns after w, and three writes survive
+one 40.7 ns after w. The cases of 4 ``pclk`` cycles, and those whose first
+beat comes 12 cycles or more after e1 + 2, pass: the list runs with the
+reset values in every one of them, also where the rule still allows the
+written ones. The rule's wording does not bound the writes that a list
+may see from above. We allow none completed after the list's first beat,
+because a list takes the core's copy as it stands at that beat
+(specification, List rules). ``DECAY`` is not observed by this test, and
+under ``KEPT_LIMIT`` 2 the threshold shows only where the landed one lies
+between the two top scores. Sign-off's three fault entries below need
+``make resets`` to pass on a clean copy, which it does not while this test
+fails.
+
 ``make -f tb/resets/resets.mk bad`` applies each patch of ``tests/faults``
 that undoes one mend to a copy of the RTL, and passes only if the tests that
 the mend made pass fail there: ``apb_down_copy_taken`` fails 31 of 114
