@@ -1314,6 +1314,245 @@ module nms_resets_tb;
       note($sformatf("the list ends about k1 + 1, LIST_STATUS %08x not judged", data));
   endtask
 
+  // HELD IMAGE OVERLAP
+  // Write 1 (THRESH) completes at pclk edge w, so its copy is in flight from
+  // w + 1 until it is idle at w + 7. Write 2 (KEPT_LIMIT) completes at w + 2
+  // behind it, presetn is sampled low from w + 2 to w + 5, and the held image
+  // that carries write 2 starts at w + 7, where the pclk side's synchronized
+  // presetn rises. rst_n falls offset_ns from edge w + 7.
+  localparam int HELD_START = 7;
+  localparam longint RST_N_MARGIN_PS = 100;
+  localparam int REPORT_EDGE = 25;          // pclk edges from w, once the held copy has been answered
+
+  // The copy request's synchronizer can resolve a clk cycle later than the
+  // one of the APB side's release, which zero-delay RTL never shows. With
+  // request_lag 1 its output is forced from a bench pipeline of two flops
+  // behind its first stage.
+  int request_lag;
+  logic [1:0] request_late;
+  int lag_misses;                // clk edges at which the synchronizer's output left the model
+
+  bit held_watch;
+  longint held_w_ps;
+  int held_edge;                 // pclk edge from w at which a held image starts
+  int release_edge;              // pclk edge from w at which the synchronized presetn rises
+  logic start_configured;        // configured on pclk at edge w + 7
+  logic start_core_valid;        // core_cfg_valid there
+  logic start_core_reset_n;
+  longint release_seen_ps;       // first clk edge at which the core sees the release
+  logic release_core_valid;      // core_cfg_valid there
+  logic release_core_reset_n;
+  longint request_seen_ps;       // the same for the held copy's request
+  longint request_native_ps;     // the same without the lag
+  int held_captures;             // held images captured by a core without a configuration
+
+  always @(posedge clk) begin
+    request_late <= {request_late[0], dut.u_apb.u_copy_request_sync.first_stage};
+    if (request_lag != 0 && dut.u_apb.copy_request_synced !== request_late[1])
+      lag_misses++;
+
+    if (held_watch && now_ps() > held_w_ps + HELD_START * PCLK_PS) begin
+      if (release_seen_ps < 0 && dut.u_apb.apb_released_synced === 1'b1) begin
+        release_seen_ps = now_ps();
+        release_core_valid = dut.u_apb.core_cfg_valid;
+        release_core_reset_n = dut.u_apb.rst_n;
+      end
+      if (held_edge >= 0 && request_native_ps < 0 && request_late[0] === 1'b1)
+        request_native_ps = now_ps();
+      if (held_edge >= 0 && request_seen_ps < 0 && dut.u_apb.copy_request_synced === 1'b1)
+        request_seen_ps = now_ps();
+      if (dut.u_apb.config_capture === 1'b1 && dut.u_apb.rst_n === 1'b1
+          && dut.u_apb.shadow_held === 1'b1 && dut.u_apb.core_cfg_valid === 1'b0)
+        held_captures++;
+    end
+  end
+
+  // Inputs are read before the edge's registers load, so a copy_start under
+  // the reset starts a held image at this edge.
+  always @(posedge pclk) begin
+    int edge_index;
+
+    if (held_watch) begin
+      edge_index = int'((now_ps() - held_w_ps + PCLK_PS / 2) / PCLK_PS);
+      if (edge_index == HELD_START) begin
+        start_configured = dut.u_apb.configured_synced;
+        start_core_valid = dut.u_apb.core_cfg_valid;
+        start_core_reset_n = dut.u_apb.rst_n;
+      end
+      if (held_edge < 0 && dut.u_apb.copy_start === 1'b1 && dut.u_apb.preset_n === 1'b0)
+        held_edge = edge_index;
+      if (release_edge < 0 && dut.u_apb_reset.u_sync.q === 1'b0 && dut.u_apb_reset.u_sync.first_stage === 1'b1)
+        release_edge = edge_index;
+    end
+  end
+
+  function automatic string edge_text(int index);
+    return index < 0 ? "none" : $sformatf("w + %0d", index);
+  endfunction
+
+  function automatic string clk_after(longint seen_ps, longint from_ps);
+    return seen_ps < 0 ? "never" : $sformatf("%0d", int'((seen_ps - from_ps) / CLK_PS));
+  endfunction
+
+  // Diagnostics only, the verdict comes from the kept words. The hazard is
+  // hit when a core that has left its reset without a configuration sees
+  // the release before the held image's request.
+  task automatic held_report(longint start_ps);
+    bit reordered;
+    bit hit;
+    string order;
+
+    reordered = release_seen_ps >= 0 && request_seen_ps > release_seen_ps
+                && request_native_ps >= 0 && request_native_ps <= release_seen_ps;
+    hit = held_edge == HELD_START && release_edge == HELD_START && start_core_valid === 1'b0
+          && release_core_reset_n === 1'b1 && release_core_valid === 1'b0 && reordered;
+    if (release_seen_ps < 0 || request_seen_ps < 0)
+      order = "not seen";
+    else if (reordered)
+      order = "changed, release first";
+    else
+      order = request_seen_ps > release_seen_ps ? "unchanged, release first" : "unchanged, together";
+    $display("RESETS HELD at w + 7: configured %b on pclk, core_cfg_valid %b, core reset_n %b; held image from %s, synchronized presetn rises at %s; the core sees the release %s clk edges after w + 7 with core_cfg_valid %b and reset_n %b, the request %s (%s without the lag), order %s; %0d held images captured without a configuration; hazard %s",
+             start_configured, start_core_valid, start_core_reset_n, edge_text(held_edge), edge_text(release_edge),
+             clk_after(release_seen_ps, start_ps), release_core_valid, release_core_reset_n,
+             clk_after(request_seen_ps, start_ps), clk_after(request_native_ps, start_ps), order,
+             held_captures, hit ? "hit" : "missed");
+    note($sformatf("held image from %s with core_cfg_valid %b, order %s, %0d captured without a configuration, hazard %s",
+                   edge_text(held_edge), start_core_valid, order, held_captures, hit ? "hit" : "missed"));
+  endtask
+
+  task automatic test_held_image_overlap();
+    reset_list list;
+    reset_list option;
+    real offset_ns;
+    int written_thresh;
+    int written_limit;
+    bit [15:0] thresh_options[3];
+    bit [9:0] limit_options[3];
+    longint w_ps;
+    longint fall_ps;
+    longint rise_ps;
+    longint start_ps;
+    longint core_fall_ps;
+    longint margin;
+    real ready_after;
+
+    watchdog_ns = 8000.0;
+    if (!$value$plusargs("offset_ns=%f", offset_ns))
+      offset_ns = -15.0;
+    if (!$value$plusargs("thresh=%h", written_thresh))
+      written_thresh = 16'h8000;
+    if (!$value$plusargs("limit=%d", written_limit))
+      written_limit = 2;
+    if (!$value$plusargs("request_lag=%d", request_lag))
+      request_lag = 1;
+    if (request_lag == 1)
+      force dut.u_apb.u_copy_request_sync.q = request_late[1];
+
+    // Four scores above the written threshold and four below, in turn
+    list = new("list of 8");
+    for (int i = 0; i < 8; i++)
+      list.beats.push_back({i % 2 == 0 ? 16'(16'hF000 - i * 16'h0800) : 16'(16'h6000 - i * 16'h0800), grid_box(i)});
+
+    // Case checks
+    if (request_lag != 0 && request_lag != 1)
+      verdict($sformatf("case: request_lag %0d must be 0 or 1", request_lag));
+    if (offset_ns < -60.0 || offset_ns > 10.0)
+      verdict($sformatf("case: offset %0.3f ns is outside -60 to 10 ns", offset_ns));
+    thresh_options = '{RESET_THRESH, 16'(written_thresh), 16'(written_thresh)};
+    limit_options = '{10'(written_limit), RESET_LIMIT, 10'(written_limit)};
+    list.expect_under(RESET_THRESH, RESET_LIMIT);
+    foreach (thresh_options[i]) begin
+      option = new("option");
+      option.beats = list.beats;
+      option.expect_under(thresh_options[i], limit_options[i]);
+      if (option.count == list.count)
+        verdict($sformatf("case: THRESH %04x KEPT_LIMIT %0d keeps %0d boxes, as the reset values do",
+                          thresh_options[i], limit_options[i], option.count));
+    end
+    if (errors != 0)
+      finish_case();
+
+    power_up();
+    configure(RESET_THRESH, RESET_DECAY, RESET_LIMIT);
+
+    // Write 1 at w
+    reg_write(ADDR_THRESH, {16'h0, 16'(written_thresh)});
+    w_ps = longint'(last_write_time * 1000.0 + 0.5);
+    fall_ps = w_ps + PCLK_PS + 700;
+    rise_ps = w_ps + 5 * PCLK_PS + 700;
+    start_ps = w_ps + HELD_START * PCLK_PS;
+
+    // rst_n's fall is moved clear of the clk edges
+    core_fall_ps = start_ps + longint'(offset_ns * 1000.0 + (offset_ns < 0.0 ? -0.5 : 0.5));
+    margin = clk_margin_ps(core_fall_ps);
+    if (margin < RST_N_MARGIN_PS) begin
+      if ((core_fall_ps - (CLK_PS - CLK_PS / 2)) % CLK_PS < CLK_PS / 2)
+        core_fall_ps += RST_N_MARGIN_PS - margin;
+      else
+        core_fall_ps -= RST_N_MARGIN_PS - margin;
+    end
+    if (clk_margin_ps(fall_ps) < 20 || clk_margin_ps(rise_ps) < 20)
+      verdict($sformatf("case: presetn changes %0d and %0d ps from a clk edge", clk_margin_ps(fall_ps),
+                        clk_margin_ps(rise_ps)));
+    if (errors != 0)
+      finish_case();
+    note($sformatf("rst_n falls %0.3f ns from edge w + 7, request lag %0d clk cycles, edge w + 7 %0d ps from a clk edge",
+                   (core_fall_ps - start_ps) / 1000.0, request_lag, clk_margin_ps(start_ps)));
+
+    held_w_ps = w_ps;
+    held_edge = -1;
+    release_edge = -1;
+    release_seen_ps = -1;
+    request_seen_ps = -1;
+    request_native_ps = -1;
+    held_captures = 0;
+    held_watch = 1;
+    fork
+      begin
+        #((w_ps + REPORT_EDGE * PCLK_PS - now_ps()) / 1000.0);
+        held_report(start_ps);
+      end
+    join_none
+    fork
+      begin
+        // Write 2 at w + 2, behind the copy of write 1
+        reg_write(ADDR_LIMIT, {22'h0, 10'(written_limit)});
+        if (longint'(last_write_time * 1000.0 + 0.5) != w_ps + 2 * PCLK_PS)
+          verdict("case: write 2 does not complete at w + 2");
+      end
+      begin
+        #((fall_ps - now_ps()) / 1000.0);
+        presetn = 1'b0;
+        apb_low_time = $realtime;
+        #((rise_ps - now_ps()) / 1000.0);
+        presetn = 1'b1;
+        @(posedge pclk);
+        apb_high_time = $realtime;
+      end
+      begin
+        #((core_fall_ps - now_ps()) / 1000.0);
+        rst_n_pulse(CORE_RESET_CYCLES, REACH);
+      end
+    join
+    if (longint'(apb_high_time * 1000.0 + 0.5) != w_ps + (HELD_START - 1) * PCLK_PS)
+      verdict("case: e1 is not w + 6");
+    if (request_lag != 0 && lag_misses != 0)
+      verdict($sformatf("case: copy_request_synced left the lag model at %0d clk edges", lag_misses));
+
+    // The list once s_axis_tready is high after both resets
+    expect_config(RESET_THRESH, RESET_LIMIT, "the reset values");
+    wait_ready("both resets");
+    ready_after = (cycle_time(ready_cycle) - apb_high_time) / PCLK_NS - 2.0;
+    note($sformatf("s_axis_tready rose %0.2f pclk cycles after e1 + 2", ready_after));
+    @(negedge clk);
+    send_queue.push_back(list);
+    offering = 1;
+    stream_drive();
+    wait_taken(list);
+    check_after_list(list);
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -1344,6 +1583,9 @@ module nms_resets_tb;
     apb_high_time = 0.0;
     last_write_time = 0.0;
     watchdog_ns = 0.0;
+    request_lag = 0;
+    lag_misses = 0;
+    held_watch = 0;
     expect_config(RESET_THRESH, RESET_LIMIT, "the reset values");
     foreach (tag_lists[i])
       tag_lists[i] = null;
@@ -1400,6 +1642,7 @@ module nms_resets_tb;
       "list_status_presetn": test_list_status_presetn();
       "rst_n_fifth_cycle": test_rst_n_fifth_cycle();
       "write_before_presetn": test_write_before_presetn();
+      "held_image_overlap": test_held_image_overlap();
       default: verdict({"unknown test ", test_name});
     endcase
     finish_case();

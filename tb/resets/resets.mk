@@ -14,7 +14,8 @@ MODEL_LIST = rtl/models.f
 CASE_LIMIT_S = 120
 SUMMARY = python3 tb/resets/summary.py
 
-TESTS = power_up_overlap in_operation_overlap list_status_presetn rst_n_fifth_cycle write_before_presetn
+TESTS = power_up_overlap in_operation_overlap list_status_presetn rst_n_fifth_cycle write_before_presetn \
+  held_image_overlap
 
 # CASES
 # A case is its test and the bench's plusargs, joined by ~ and with @ for =,
@@ -76,7 +77,15 @@ WRITE_CASES = \
   $(WRITE_FROM_OTHER)~fall_ns@10.7~low@4~beat_after@20 \
   $(WRITE_ONE)~fall_ns@0.7~low@60~beat_after@75~pclk_phase_ns@8.9
 
-CASES = $(POWER_UP_CASES) $(OPERATION_CASES) $(LIST_STATUS_CASES) $(FIFTH_CYCLE_CASES) $(WRITE_CASES)
+# THRESH at w and KEPT_LIMIT at w + 2 leave a held image that starts at w + 7,
+# and rst_n falls offset_ns from that edge. request_lag@0 turns off the
+# copy request synchronizer's extra cycle.
+HELD_OFFSETS = $(shell seq -30 2)
+HELD_PHASES = 1.1 3.7 6.3
+HELD_CASES = $(foreach phase,$(HELD_PHASES),$(foreach offset,$(HELD_OFFSETS),held_image_overlap~offset_ns@$(offset)~pclk_phase_ns@$(phase))) \
+  $(foreach offset,-20 -16 -12,held_image_overlap~offset_ns@$(offset)~request_lag@0~pclk_phase_ns@3.7)
+
+CASES = $(POWER_UP_CASES) $(OPERATION_CASES) $(LIST_STATUS_CASES) $(FIFTH_CYCLE_CASES) $(WRITE_CASES) $(HELD_CASES)
 cases_of = $(foreach case,$(CASES),$(if $(filter $(1),$(firstword $(subst ~, ,$(case)))),$(case)))
 
 case_words = $(subst ~, ,$(1))
@@ -113,7 +122,8 @@ resets: $(RTL_LIST) $(MODEL_LIST) $(BENCH)
 #   make -f tb/resets/resets.mk bad FAULTS=NAME:TEST FAULT_DIR=FOLDER
 FAULT_DIR = tests/faults
 FAULTS = apb_down_copy_taken:power_up_overlap+in_operation_overlap \
-  apb_down_status_sent:list_status_presetn port_reset_late:rst_n_fifth_cycle
+  apb_down_status_sent:list_status_presetn port_reset_late:rst_n_fifth_cycle \
+  held_image_taken:held_image_overlap
 
 bad:
 	@test -n "$(strip $(FAULTS))" || (echo "resets bad inputs: FAIL, FAULTS lists no patch"; exit 1)
