@@ -141,8 +141,8 @@ fails = "bench"
 patch = "tests/faults/map_no_revision.patch"
 fails = "bench"
 
-# The reset bench (make resets) judges the mends of both resets; each patch
-# undoes one of them.
+# The reset bench (make resets) judges the mends of both resets and of the
+# writes around presetn; each patch undoes one of them.
 [[fault]]
 patch = "tests/faults/apb_down_copy_taken.patch"
 command = "make --no-print-directory resets"
@@ -157,3 +157,18 @@ says = "RESETS TEST list_status_presetn FAIL"
 patch = "tests/faults/port_reset_late.patch"
 command = "make --no-print-directory resets"
 says = "RESETS TEST rst_n_fifth_cycle FAIL"
+
+[[fault]]
+patch = "tests/faults/apb_down_write_refused.patch"
+command = "make --no-print-directory resets"
+says = "RESETS TEST write_before_presetn FAIL"
+
+[[fault]]
+patch = "tests/faults/held_image_dropped.patch"
+command = "make --no-print-directory resets"
+says = "RESETS TEST write_before_presetn FAIL"
+
+[[fault]]
+patch = "tests/faults/held_image_taken.patch"
+command = "make --no-print-directory resets"
+says = "RESETS TEST held_image_overlap FAIL"
