@@ -334,7 +334,8 @@ Resets
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - from e0 + 2: ``apb_pready`` = 0, ``apb_prdata`` = 0; the core goes
-       on with its configuration, and running lists complete
+       on with its configuration, a write completed before the reset still
+       applies by the rule above, and running lists complete
      - registers hold their reset values, and a copy of them is sent to the
        core at once and applies as a write completed at e1 + 2 would;
        ``LIST_STATUS`` reads 0 until the next list ends. With k1 the first
@@ -347,8 +348,8 @@ Resets
      - both lengths
      - as above
      - as after ``rst_n``, with the APB registers at their reset values: the
-       core takes no copy started before the APB side's reset, in either
-       order of the resets and from any state
+       core takes no configuration from before the resets, in either order
+       of the resets and from any state
 
 A transfer or beat in the first cycle after a reset ends is handled as in any
 other cycle: an APB access in the first ``pclk`` cycle after ``presetn``'s

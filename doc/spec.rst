@@ -447,18 +447,33 @@ the reset has completed, so a late acknowledge of a request cut short by the
 reset is never taken for the new one.
 
 For two ``pclk`` edges after ``presetn`` falls, the ``pclk`` side still acts
-on the state that its reset is about to clear, and may start a copy of
-registers that were never reset, or of values written before. The core
-therefore watches the APB side's reset itself. It samples the ``presetn`` pin
-through a two-flop synchronizer on ``clk``, which sees the fall within three
-``clk`` cycles, and the synchronized ``presetn`` of the ``pclk`` side through
-another, which sees the release. Between the two ("APB down") the core takes
-no configuration copy and acknowledges any request without capturing it, it
-arms again only on a request seen low after the release, it drops every list
-end, and it starts no status request. Whichever reset comes first, the
-core therefore never takes a copy or sends a snapshot that the ``pclk`` side
-started before its own reset acted, and it waits on ``pclk`` no longer than
-for the copy of the reset values.
+on the state that its reset is about to clear, and after a power-up may start
+a copy of registers that were never reset. The core therefore watches the APB
+side's reset itself. It samples the ``presetn`` pin through a two-flop
+synchronizer on ``clk``, which sees the fall within three ``clk`` cycles, and
+the synchronized ``presetn`` of the ``pclk`` side through another, which sees
+the release. Between the two ("APB down") a core that holds no configuration
+takes no copy and acknowledges any request without capturing it, and it arms
+again only on a request seen low after the release. A core that holds a
+configuration goes on taking copies. It took that configuration with the APB
+side up, so the ``pclk`` side has been reset since power-up, and its copies
+carry only written values or the reset values. While the APB
+side is down the core also drops every list end and starts no status request.
+
+A write can still be waiting behind the copy in flight when the ``pclk``
+side's reset acts. The ``pclk`` side therefore keeps an image of the registers
+as they stood at that edge (the held image). While "configured" reads 1 on
+``pclk``, the reset leaves the handshake running, and the held image goes as
+soon as the copy in flight has returned to idle. A bit in the shadow marks it,
+and a core that holds no configuration captures such a copy without taking it
+as its configuration, so that a core that has also been through ``rst_n``
+waits for the reset values. Once "configured" reads 0 the reset clears the
+handshake. After the release the reset values follow like any write, and a
+held image that has not yet gone is dropped, since they supersede it. Whichever
+reset comes first, a core that holds no configuration therefore takes none
+from a copy started before the ``pclk`` side's reset acted or from a held
+image, and it waits on ``pclk`` no longer than for the copy of the reset
+values.
 
 * After ``rst_n`` the core holds no configuration. It raises "configuration
   needed", which ``pclk`` sees through a two-flop synchronizer and answers
@@ -471,7 +486,11 @@ for the copy of the reset values.
   case is a write that lands at the edge where a copy of the old values
   starts. That copy takes six ``pclk`` edges to return to idle, and the next
   one reaches the core copy 3.3 ns later, about 63 ns after the write, so the
-  bound leaves about 36 ns.
+  bound leaves about 36 ns. The held image goes by the same handshake at the
+  same edge, so ``presetn`` changes none of this. A held image starts by
+  e1 + 1 at the latest (e1 is the first ``pclk`` edge that samples
+  ``presetn`` high), so the reset values start by e1 + 7 and land well before
+  e1 + 12.
 
 Status goes to ``pclk`` in two ways. ``busy`` and "configured" are levels,
 each through its own two-flop synchronizer. The list status (lists done, kept
@@ -529,8 +548,9 @@ during reset.
        longer referenced.
    * - ``presetn``
      - 4 ``pclk`` cycles: 2 synchronizer and 2 more
-     - the APB registers, the ``pclk`` side of both handshakes and the status
-       view
+     - the APB registers, the ``pclk`` side of the status handshake and the
+       status view, and the ``pclk`` side of the configuration handshake once
+       the core holds no configuration
 
 Neither reset needs the other clock to run, and neither has to outlast a
 handshake, because of the handshake rules above. ``reset_active``, which forces

@@ -492,7 +492,7 @@ Resets at their minimum lengths
 result at the ports against the interface document's Resets table. Its lists
 are of boxes far apart, with distinct scores, so that the kept count, order
 and scores show which threshold and kept limit a list ran with. ``make
-resets`` runs 177 cases, one simulation each, under a time limit each, and
+resets`` runs 279 cases, one simulation each, under a time limit each, and
 prints one line a case, one a test and ``RESETS PASS`` or ``RESETS FAIL``;
 a case that leaves no verdict line fails.
 
@@ -537,6 +537,13 @@ a case that leaves no verdict line fails.
        must be those of a configuration that the 10-cycle write rule allows
        for each register, with the copy of the reset values taken as a
        write at e1 + 2.
+   * - ``held_image_overlap``
+     - 102
+     - a write completes at w and a second at w + 2, behind the first's
+       copy, and ``presetn`` of the minimum length falls after w + 1, so
+       the held image starts at e1 + 1 = w + 7. ``rst_n`` falls 30 ns
+       before to 2 ns after that edge, at three ``pclk`` phases. After both
+       resets a list of 8 boxes must keep all 8, as under the reset values.
 
 The simulator starts four-state, where an unknown condition takes the
 ``else`` branch and hides the stale copy of the power-up case, so 84 of the
@@ -546,66 +553,61 @@ through hierarchical names at time 0, and it checks nothing but ports. It
 runs on the RTL alone, and ``DECAY`` shows only in its read-back, because no
 box overlaps another.
 
-On the RTL before the mends of ``nms_apb``, the reset pipeline and the port
-registers (commit ``2c1d929``), every test failed: 25 of the 108 power-up
-cases and all 6 in-operation cases ran the list with the stale values,
-``LIST_STATUS`` read the second list's word ``0x0002_0002`` after the
-release, and at c0 + 5 ``s_axis_tready`` was 1, a beat was taken and a due
-kept box left. On the mended RTL the first four tests pass all 126 of
-their cases.
+Two synchronizers that sample one ``pclk`` edge can resolve a ``clk`` cycle
+apart, which a zero-delay simulation never shows. In 99 of the cases of
+``held_image_overlap`` the bench therefore forces the copy request's
+synchronizer (``u_apb.u_copy_request_sync``) to resolve one cycle late, so
+that the core sees the APB side's release before a held image that starts at
+the same edge. 45 of those cases meet the hazard that the test is for: a
+core that ``rst_n`` has just left without a configuration, while "configured"
+still reads 1 on ``pclk``. Each log has a diagnostic line that shows it. The
+three cases without the forced delay are a control.
 
-``write_before_presetn`` fails 27 of its 51 cases on the same RTL, so
-``make resets`` ends with ``RESETS FAIL`` (177 cases in 96 s, this test
-alone in 10 s). A write is lost when ``presetn`` falls before the copy that
-carries it has reached the core, and the list then runs with the values
-from before the write:
+``write_before_presetn`` allows each register the value of the last write
+completed 10 or more ``pclk`` cycles before the list's first beat, with the
+copy of the reset values taken as a write at e1 + 2, or of any later write
+completed by that beat. The rule's wording does not bound the later writes,
+and we allow none after the first beat, because a list takes the core's copy
+as it stands at that beat (specification, List rules). Under ``KEPT_LIMIT``
+2 the threshold shows only where the landed one lies between the two top
+scores, so those cases start from ``THRESH`` 0x9CB0.
+
+All 279 cases pass on the RTL of commit ``5330c14`` (``make resets``, 108 s
+at four threads). ``make -f tb/resets/resets.mk bad`` applies each patch of
+``tests/faults`` that undoes one mend to a copy of the RTL, and passes only
+if the tests that the mend made pass fail there:
 
 .. list-table::
    :header-rows: 1
 
-   * - writes, ``presetn`` after w
-     - first beat after w
-     - allowed
-     - kept
-   * - ``THRESH`` 0x8F36 at w, 0.7 or 10.7 ns
-     - 10 to 45 cycles
-     - 4 (``THRESH`` 0x8F36)
-     - 8, as under ``THRESH`` 0 from before the write (6 where 0x8EF6
-       had landed)
-   * - ``THRESH`` 0x4E20, ``DECAY``, ``KEPT_LIMIT`` 2 at w - 4, w - 2, w;
-       0.7 to 30.7 ns
-     - 11 to 30 cycles
-     - 2
-     - 4, as under the new ``THRESH`` and ``KEPT_LIMIT`` 256
-   * - ``KEPT_LIMIT`` 2, ``DECAY``, ``THRESH`` 0x9C40 (landed 0x9CB0);
-       0.7 or 10.7 ns
-     - 11 to 30 cycles
-     - 2
-     - 1, as under ``THRESH`` 0x9CB0
-   * - ``THRESH``, ``KEPT_LIMIT`` 2, ``DECAY``; 0.7 ns
-     - 16 cycles
-     - 2
-     - 4, ``KEPT_LIMIT`` written at w - 2 lost
+   * - patch
+     - what it undoes
+     - fails
+   * - ``apb_down_copy_taken``
+     - a core takes no copy while the APB side is down and it holds no
+       configuration
+     - 31 of the 114 cases of ``power_up_overlap`` and
+       ``in_operation_overlap``
+   * - ``apb_down_status_sent``
+     - the core drops list ends while the APB side is down
+     - 4 of 4 of ``list_status_presetn``
+   * - ``port_reset_late``
+     - ``ready_q`` and the kept port take the early reset
+     - 8 of 8 of ``rst_n_fifth_cycle``
+   * - ``apb_down_write_refused``
+     - a core that holds a configuration takes copies while the APB side is
+       down
+     - 27 of 51 of ``write_before_presetn``
+   * - ``held_image_dropped``
+     - a write that waits behind the copy in flight goes as a held image
+       during ``presetn``
+     - 8 of 51 of ``write_before_presetn``
+   * - ``held_image_taken``
+     - a core without a configuration does not take a held image as one
+     - 45 of 102 of ``held_image_overlap``
 
-A single write survives a fall 20.7 ns after w, and three writes survive
-one 40.7 ns after w. The cases of 4 ``pclk`` cycles, and those whose first
-beat comes 12 cycles or more after e1 + 2, pass: the list runs with the
-reset values in every one of them, also where the rule still allows the
-written ones. The rule's wording does not bound the writes that a list
-may see from above. We allow none completed after the list's first beat,
-because a list takes the core's copy as it stands at that beat
-(specification, List rules). ``DECAY`` is not observed by this test, and
-under ``KEPT_LIMIT`` 2 the threshold shows only where the landed one lies
-between the two top scores. Sign-off's three fault entries below need
-``make resets`` to pass on a clean copy, which it does not while this test
-fails.
-
-``make -f tb/resets/resets.mk bad`` applies each patch of ``tests/faults``
-that undoes one mend to a copy of the RTL, and passes only if the tests that
-the mend made pass fail there: ``apb_down_copy_taken`` fails 31 of 114
-cases, ``apb_down_status_sent`` 4 of 4 and ``port_reset_late`` 8 of 8. The
-top's sign-off plants the same three patches as ``[[fault]]`` entries whose
-command is ``make resets``.
+The top's sign-off plants the same six patches as ``[[fault]]`` entries
+whose command is ``make resets``.
 
 ``tb/resets/nms_reset_figures_tb.sv`` measures two of the interface's
 reset figures at the ports (``make reset-figures``, 1,566 cases, 282 s at
