@@ -152,9 +152,8 @@ Mutants and coverage
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level. The tile's figures come from its whole sign-off run in
 ``runs/top_02_whole_runs.rst``, with its unit testbench counted as an extra
-bench. The top's mutant figures come from a mutant run on the commit that
-added the last bench checks (``signoff run --only bench,mutants``), and its
-coverage from the whole run:
+bench. The top's figures come from its whole run in ``make signoff`` of
+commit ``686725c`` (``runs/signoff_08_held_image.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +168,7 @@ coverage from the whole run:
      - 97.2%, 96.1%
    * - ``ponderosa_nms``
      - 27 of 30, one proved equivalent
-     - 15 of 20, one proved equivalent
+     - 14 of 20, one proved equivalent
      - 98.0%, 96.9%
 
 The tile's one survivor (``held_empty`` in the clip stuck at 0) changes no
@@ -178,8 +177,8 @@ whose twice-area is 0, so the IoU is 0 with or without the empty flag. The
 flag therefore duplicates the area test, which we list as a weakness of the
 RTL.
 
-The top's survivors change nothing at the ports from any state that traffic
-and a reset leave. We checked each with a differential run of the mutant
+The top's survivors but one change nothing at the ports from any state that
+traffic and a reset leave. We checked each with a differential run of the mutant
 against the RTL (random lists, resets at random times and APB writes, about
 300,000 cycles in each of 18 runs), which found no difference at the ports,
 and by reading the RTL:
@@ -197,6 +196,13 @@ and by reading the RTL:
   fallen on the ``pclk`` side.
 * The test enable of a tile's clock gate inverted. The gate stays open,
   which changes only power.
+* ``preset_n`` stuck at 0 as the load condition of the held image. The
+  image then never loads, which shows only when a write waits behind the
+  copy in flight as ``presetn`` acts, and the top-level testbench never
+  does that. The reset bench's ``write_before_presetn`` fails 8 of its 51
+  cases with this change (``tests/faults/held_image_never_loaded.patch``
+  in ``make -f tb/resets/resets.mk bad``), but sign-off's mutant runs use
+  the top-level testbench alone.
 * ``reset_active`` inverted or stuck at 0. These show only from a power-up
   state in which an idle bank holds stream flags. The mutant runs start from
   all ones, where every gate is open at the first reset. Held at 0,

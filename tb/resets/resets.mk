@@ -124,7 +124,7 @@ FAULT_DIR = tests/faults
 FAULTS = apb_down_copy_taken:power_up_overlap+in_operation_overlap \
   apb_down_status_sent:list_status_presetn port_reset_late:rst_n_fifth_cycle \
   apb_down_write_refused:write_before_presetn held_image_dropped:write_before_presetn \
-  held_image_taken:held_image_overlap
+  held_image_taken:held_image_overlap held_image_never_loaded:write_before_presetn
 
 bad:
 	@test -n "$(strip $(FAULTS))" || (echo "resets bad inputs: FAIL, FAULTS lists no patch"; exit 1)
