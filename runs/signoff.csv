@@ -15,20 +15,20 @@ nms_tile,timed_endpoints,28544
 nms_tile,wire_length_um,158514
 ponderosa_nms,bench_full_list_cycles,27042
 ponderosa_nms,bench_round_cycles,106
-ponderosa_nms,cell_area_um2,2720.09
+ponderosa_nms,cell_area_um2,2767.3
 ponderosa_nms,core_area_um2,13883.8
 ponderosa_nms,die_area_um2,79038.9
-ponderosa_nms,excepted_endpoints,288
+ponderosa_nms,excepted_endpoints,292
 ponderosa_nms,exceptions,14
-ponderosa_nms,hold_slack_ns,0.007952
+ponderosa_nms,hold_slack_ns,0.00705
 ponderosa_nms,max_delays_ns,0.833
 ponderosa_nms,period_ns,0.833
-ponderosa_nms,power_mw,258.297
+ponderosa_nms,power_mw,258.346
 ponderosa_nms,round_turnaround_cycles,6
-ponderosa_nms,setup_slack_ns,0.047914
-ponderosa_nms,synth_cells,11649
-ponderosa_nms,timed_endpoints,18644
-ponderosa_nms,wire_length_um,258361
+ponderosa_nms,setup_slack_ns,0.04229
+ponderosa_nms,synth_cells,11552
+ponderosa_nms,timed_endpoints,18788
+ponderosa_nms,wire_length_um,265713
 ponderosa_nms_eco,bench_full_list_cycles,27042
 ponderosa_nms_eco,bench_round_cycles,106
 ponderosa_nms_eco,cell_area_um2,2737.32
