@@ -422,6 +422,15 @@ not read.
      - 0
      - 0
      - ``signoff_07_resets.rst``
+   * - top 19, top 18 with the held image (writes around ``presetn``), on
+       tile 9
+     - whole sign-off (``make signoff`` of ``686725c``)
+     - +43.7, +7.1
+     - 0
+     - +42.3, +7.05
+     - 0
+     - 0
+     - ``signoff_08_held_image.rst``
 
 Hosts and threads
 -----------------
