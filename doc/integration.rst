@@ -103,18 +103,18 @@ spine. At the slow corner the ports read 18.9 ps of slew.
      - 833 ps
      - 5 ns
      - 25 ps, 8 ps
-     - 488 ps
+     - 487 ps
    * - ``pclk``
      - 10 ns
      - 5 ns
      - 300 ps, 8 ps
-     - 93 ps
+     - 100 ps
 
 The two clocks are asynchronous. Every path between them, and from each
 reset pin, is bounded to 833 ps with no hold check, and the SoC's
 constraints must keep both clocks asynchronous. The arrivals are those of
-sign-off's ``clocks`` check in the run of commit ``b61f650`` (port skew
-16.0 ps on ``clk``), and the SoC's
+sign-off's ``clocks`` check in the run of commit ``686725c`` (port skew
+12.0 ps on ``clk``), and the SoC's
 clock tree must balance its own registers at the macro's pins against
 them.
 
@@ -295,7 +295,7 @@ has only an inverted output, so every flop of a chain inverts the bit, as
 does any inverter on a scan net; a chain inverts when the two together are
 odd, as the chain trace of the scan simulation counts them.
 The top has five chains (``make scan-sim-top`` in the run of commit
-``b61f650``, ``runs/signoff_07_resets.rst``); the ATE's patterns must take
+``686725c``, ``runs/signoff_08_held_image.rst``); the ATE's patterns must take
 the inversion of chains 3 and 4 into account:
 
 .. list-table::
@@ -319,10 +319,10 @@ the inversion of chains 3 and 4 into account:
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``pclk``
-     - 121
+     - 157
      - inverts
 
-That is 53,378 flops, 87 of them spare flops (10 in each tile, 17 at the
+That is 53,414 flops, 87 of them spare flops (10 in each tile, 17 at the
 top). A change of the flop count changes the parity, so the table holds only
 for the layouts of that run. Release 1.1's chains held 53,286 flops and
 none inverted. Chain m of 0 to 3 runs through an entry flop, then chain m of

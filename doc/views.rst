@@ -96,15 +96,19 @@ input (an arrival 20 ps late, a missing sign-off table, the tile's fast
 model timed at slow, a LEF pin shape moved by 10 nm, one net's capacitance
 1% high in a SPEF).
 
-The same checks passed on the views of the run of commit ``b61f650``
-(``runs/signoff_07_resets.rst``, ``make views views-check`` in 7 minutes on
-its build). The worst slack equals the whole run's within 0.01 ps in all 12
-sessions, and single endpoints of the top agree with sign-off within 1.1 ps
-(``scan_out[1]``, typical setup). The largest model gaps are pessimistic:
-the tile's ``kept_start`` hold 7.4 ps and the top's ``apb_prdata[9]`` hold
-6.7 ps, both at slow, with no other gap over 5 ps. The boundary of the
-tiles' models and the flat timing agree within 2.1 ps. The LEF and SPEF
-checks passed at both levels. The figures below are release 1.2's.
+The same checks passed on the views of the run of commit ``686725c``
+(``runs/signoff_08_held_image.rst``, ``make views views-check`` in 6
+minutes on its build). The worst slack equals the whole run's within 0.01 ps
+in 11 of the 12 sessions. In the twelfth, the top's slow setup in ``func``,
+the stand-alone constraints read 38.01 ps against sign-off's 42.29 ps, on
+the endpoint ``u_loader.beat_box[43]`` (4.29 ps pessimistic, inside the
+check's 5 ps), and the cause was not traced. Single endpoints of the top
+agree with sign-off within 4.3 ps in every session. The largest model gaps are
+pessimistic: the tile's ``kept_start`` hold 7.4 ps, and the top's
+``s_axis_tdata[78]`` setup 9.2 ps and ``apb_prdata[1]`` hold 8.2 ps, all
+at slow. The boundary of the tiles' models and the flat timing agree within
+1.9 ps. The LEF and SPEF checks passed at both levels. The figures below
+are release 1.2's.
 
 Stand-alone constraints against sign-off. Each level was timed in each mode
 at each corner on its routed netlist and handed-over SPEF, once with the
