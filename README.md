@@ -16,63 +16,65 @@ overflow bit in `STATUS[3]` and the register map's revision in `ID[15:8]`
 (`ID` reads `0x4E4D_0107`), made by rewiring seven cells of a spare cluster
 in release 1.2's routed top (`doc/release_1.3.rst`,
 `runs/signoff_06_release_1_3.rst`). Release 1.3 and the releases before
-it have three reset faults that the tree mends. After both resets at their minimum lengths the first
+it have four reset faults that the tree mends. After both resets at their minimum lengths the first
 list can run with APB values that `presetn` was about to clear,
-`LIST_STATUS` can report a list that ended during `presetn`, and
-`s_axis_tready` and the kept port go quiet one cycle late after `rst_n`
-(interface document, Resets).
+`LIST_STATUS` can report a list that ended during `presetn`,
+`s_axis_tready` and the kept port go quiet one cycle late after `rst_n`,
+and a configuration write that waits behind the copy in flight when
+`presetn` falls never reaches the core (interface document, Configuration
+and status registers, Resets).
 
 The tree builds one design: release 1.3's function written into the RTL
-with those three faults mended, on release 1.2's floorplan, flow and spares.
+with those faults mended, on release 1.2's floorplan, flow and spares.
 The seven tiles stand in one row along the south edge under a spine along
 the north edge, in a die of 397.740 x 198.720 um (79,039 um2). `make
-signoff` in a clean checkout of `b61f650` gave SIGNOFF PASS at `nms_tile`
+signoff` in a clean checkout of `686725c` gave SIGNOFF PASS at `nms_tile`
 and `ponderosa_nms` in both modes at every corner, and the project's own
 checks passed on both, each level's routed netlist proved equal to its RTL
-among them (`runs/signoff_07_resets.rst`). Every figure below comes from
+among them (`runs/signoff_08_held_image.rst`). Every figure below comes from
 that run unless its row names another. No power change is in the tree.
 Earlier releases are rebuilt from their own commits, each in a clone under
 `build/` (Releases below).
 
-![Routed top at commit b61f650: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_resets.png)
+![Routed top at commit 686725c: seven tiles in a row under the spine, with the SRAM macros, the top's logic and its spare clusters in the spine along the north edge](runs/pictures/ponderosa_nms_final_held_image.png)
 
 ## Targets and results
 
 `runs/README.rst` lists every run and its record. "Run" is the whole
-sign-off of each level in `make signoff` of commit `b61f650`
-(`runs/signoff_07_resets.rst`), and the own checks are those that `make
+sign-off of each level in `make signoff` of commit `686725c`
+(`runs/signoff_08_held_image.rst`), and the own checks are those that `make
 signoff` runs beside it on the same layouts. Release 1.3's figures are in
 `doc/release_1.3.rst`.
 
 | target | limit | `nms_tile` | `ponderosa_nms` | run |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.2 ps, hold +5.8 ps (FF) | setup +47.9 ps, hold +8.0 ps (FF) | run |
+| clock, SS 0.63 V 100 C, 5% OCV | 833 ps | setup +33.2 ps, hold +5.8 ps (FF) | setup +42.3 ps, hold +7.05 ps (FF) | run |
 | round (kept-box spacing) | 120 cycles | | 106 | run, bench |
 | full list, last beat to 256th box | 31,000 cycles | | 27,042 | run, bench |
 | kept boxes at their tabled cycle | every box | | 2,329 boxes in the bench's 12 runs on RTL, none off the table | run (bench), `make latency` |
 | round turnaround | 8 cycles | | 6 | run, goal |
-| resets at their minimum lengths, alone and together | interface document, Resets | | 126 of 126 cases, from set and random start states | `make resets` |
+| resets at their minimum lengths, alone and together | interface document, Resets | | 279 of 279 cases, from set and random start states, writes around `presetn` among them | `make resets` |
 | outline (goal) | 8,931 and 95,121 um2 | 8,894.4 um2 | 79,038.9 um2 | run, goals |
 | die area | 90,000 um2 | | 79,039 um2 | `make targets` |
-| SLVT share | 35% | 21.2% | 7.8% | `make targets` |
+| SLVT share | 35% | 21.2% | 9.8% | `make targets` |
 | tile utilization at start, final | 70% start | 70%, 73.8% | | `make targets` |
 | channels between tiles | 10 um | | 2.004 um | `make targets` |
 | outline ratio | 2 : 1 | 54.540 x 163.080 um | 397.740 x 198.720 um (2.0015 : 1) | `make targets` |
-| static drop | 0.4% tile, 1.6% top | 0.20% | 1.50% (VSS), 1.27% (VDD) | run |
-| placed cells, all levels | about 320,000 | 41,092 each, 130 of them spares | 19,305 own, 221 of them spares; 306,949 in all | run |
+| static drop | 0.4% tile, 1.6% top | 0.20% | 1.49% (VSS), 1.27% (VDD) | run |
+| placed cells, all levels | about 320,000 | 41,092 each, 130 of them spares | 19,709 own, 221 of them spares; 307,353 in all | run |
 | spare cells: clusters, reach | every site within 30 um | 10, 27.5 um | 17, 28.1 um | `make targets` |
-| decap cells, area | | 12,446, 1,911 um2 | 23,266, 5,824 um2 | flow |
+| decap cells, area | | 12,446, 1,911 um2 | 23,108, 5,770 um2 | flow |
 | power, func workload (decap left out) | | 22.3 mW | 258 mW | run (estimates) |
-| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 51.4 ps, 0 of 56,449 pins over | `make targets` |
-| port skew (SS) | 41.65 ps | 8.0 ps | 16.0 ps | run |
-| clock insertion, skew (SS) | | 287 ps, 17.8 ps | 488 ps, 25.2 ps | run |
+| clock-tree slew, every tree pin (SS) | 60 ps (SDC) | 47.5 ps | 53.9 ps, 0 of 56,499 pins over | `make targets` |
+| port skew (SS) | 41.65 ps | 8.0 ps | 12.0 ps | run |
+| clock insertion, skew (SS) | | 287 ps, 17.8 ps | 487 ps, 26.6 ps | run |
 | each port's own buffer at its pin | | | at most 2.3 um, scan ports too | `make targets` |
 | flat timing, both netlists | no negative slack | | setup +33.2 ps (SS), hold +5.8 ps (FF), scan paths between tiles included | `make flat-timing` |
 | equivalence to the RTL | synthesis and routed netlists | 1_synth and 6_final proved | 1_synth and 6_final proved | `make equiv` |
-| lines, branches covered | 90% | 99.9%, 99.9% (the tile's own bench alone: 97.2%, 96.1%) | 98.0%, 96.9% | run |
-| mutants caught, all and control | 85%, 70% | 96.7%, 100% (the tile's own bench alone: 96.7%, 90.0%) | 90%, 75% | run |
+| lines, branches covered | 90% | 99.9%, 99.9% (the tile's own bench alone: 97.2%, 96.1%) | 98.0%, 97.0% | run |
+| mutants caught, all and control | 85%, 70% | 96.7%, 100% (the tile's own bench alone: 96.7%, 90.0%) | 90%, 70% | run |
 | DRC, LVS | clean | 0, pass | 0, pass | run |
-| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack, no model gap optimistic, LEF and SPEF pass | `make views-check` |
+| hand-off views against layouts and sign-off | | | constraints within 0.01 ps of sign-off's worst slack in 11 of 12 sessions and 4.3 ps in the top's slow setup, no model gap optimistic, LEF and SPEF pass | `make views-check` |
 
 ## Releases
 
@@ -101,15 +103,18 @@ Closed:
   of function was a patch of the frozen RTL and bench, applied by its ECO;
   the tree holds it in the RTL and the bench (`7997b9d`), and its four
   planted faults are the top's configuration's. The reset mends
-  (`368518d`) change the top's RTL alone, and their three planted faults
-  join those.
+  (`368518d`, `6324858`) change the top's RTL alone, and their six planted
+  faults join those.
 - `nms_tile` and `ponderosa_nms` of the tree: whole sign-off passes in both
-  modes at every corner from a clean checkout of `b61f650`, and nothing is
+  modes at every corner from a clean checkout of `686725c`, and nothing is
   pending. Releases 1.2 and 1.3 passed theirs at their own commits.
 - The reset faults of release 1.3: the core watches the APB side's reset
-  through synchronizers of its own and takes no copy or snapshot that the
-  `pclk` side started before its reset acted, and `s_axis_tready` and the
-  kept port are 0 from the fifth cycle of `rst_n`. The reset bench (`make
+  through synchronizers of its own, and while it holds no configuration it
+  takes no copy that the `pclk` side started before its reset acted; it
+  sends no snapshot while the APB side is down; a write that waits behind
+  the copy in flight when `presetn` acts goes to a core that holds a
+  configuration as a held image; and `s_axis_tready` and the kept port are
+  0 from the fifth cycle of `rst_n`. The reset bench (`make
   resets`) applies both resets at their minimum lengths, alone and
   together, from set and random start states, and each patch that undoes a
   mend fails it (`doc/verification.rst`, Resets at their minimum lengths).
@@ -141,9 +146,11 @@ Closed:
   remade by the content of its inputs, so `make test`, `make signoff` and
   CI build the same layouts (`runs/flow_01_one_layout_per_commit.rst`).
 - The flow's timer reads as sign-off does: it extracts the routed layout as
-  sign-off does, and its final slack equals sign-off's within 0.1 ps at both
-  levels (`runs/top_06_flow_timing.rst`,
-  `runs/top_07_port_buffers_and_extraction.rst`).
+  sign-off does, and its final slack equalled sign-off's within 0.1 ps at
+  both levels in those runs (`runs/top_06_flow_timing.rst`,
+  `runs/top_07_port_buffers_and_extraction.rst`). In the run of `686725c`
+  the top's reads 1.4 ps above sign-off's on the same path, an output
+  budget, for a cause not traced (`runs/signoff_08_held_image.rst`).
 - The project's own checks: equivalence of both levels' synthesis and
   routed netlists, the four-state reset simulation, the reset bench, scan
   shift through every chain, flat timing
@@ -166,16 +173,22 @@ Open and listed:
 - tool: sign-off's register match numbers the divider's one-bit unpacked
   arrays from the other end, so 17 of the tile's divider registers
   (`full_chain[0]` and the quotient) stand under `[[retimed]]` with that
-  reason. They rest on `make equiv`'s proof of the routed tile, which fails
+  reason; tried again without the entry at `6324858`, its `rtl` check
+  failed the same 17. They rest on `make equiv`'s proof of the routed tile, which fails
   with `quotient[0]`'s D tied low (`doc/verification.rst`, Equivalence).
   Sign-off's `rtl` check leaves 722 of the tile's compare points, outside
   the divider, to its random runs.
 - The reset bench runs on the RTL only, and its power-up cases rest on the
-  simulator's two-state start, which the simulator marks as a trial.
-- The top's Liberty model reads `apb_prdata[9]`'s hold 6.7 ps short of the
-  routed top (slow), and the tile's model `kept_start`'s hold 7.4 ps short:
-  pessimistic, cause not found (`doc/views.rst`). The models' power was not
-  compared.
+  simulator's two-state start, which the simulator marks as a trial. Its
+  test of the held image forces one synchronizer, the copy request's, to
+  resolve a cycle late, and skews no other crossing; `DECAY` shows in no
+  kept word of its lists.
+- The top's Liberty model reads `s_axis_tdata[78]`'s setup 9.2 ps and
+  `apb_prdata[1]`'s hold 8.2 ps short of the routed top (slow), and the
+  tile's model `kept_start`'s hold 7.4 ps short: pessimistic, cause not
+  found. The top's stand-alone constraints read its slow setup 4.3 ps below
+  sign-off's, inside the check's 5 ps (`doc/views.rst`). The models' power
+  was not compared.
 - Static drop, power and every path through an SRAM are estimates: the SRAM
   macros count with their models' clock-pin energy and the specification's
   fixed power, their timing views are typical only, and they have no
@@ -187,9 +200,11 @@ Open and listed:
   `LIST_STATUS` skips leaves `STATUS[3]` alone, since at the ports it
   cannot be told from a word taken and replaced between two reads
   (`doc/verification.rst`).
-- Mutant survivors at the top change nothing at the ports; two
+- Mutant survivors at the top but one change nothing at the ports; two
   `reset_active` faults show only from a random power-up state, which the
-  bench does not start from (`doc/verification.rst`).
+  bench does not start from, and the held image's load condition stuck at 0
+  shows only in the reset bench, which sign-off's mutant runs do not use
+  (control 14 of 20, the bar; `doc/verification.rst`).
 - The plan puts the loader at the spine's west end. Held there in the row
   floorplan, its region took bank 0's slice and the clock slew there failed,
   so the loader and the output formatter are placed freely
@@ -209,8 +224,8 @@ both placed levels, the slack, routing, placement and goal checks of both
 routed levels, the equivalence of each level's synthesis and routed
 netlists to the RTL, the four-state reset simulation and the reset bench,
 and compares the layouts with `runs/layout_hashes.txt`. Run as CI runs it
-(`.ci/run` in a clean clone with an empty environment), it took 12
-minutes on this machine at commit `bea1693`, with 30 of 30 layout files
+(`.ci/run` in a clean clone with an empty environment), it took 13
+minutes on this machine at commit `09b3614`, with 30 of 30 layout files
 equal to those of the run above.
 
 To sign off and hand over, from a clean checkout:
